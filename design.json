@@ -32,7 +32,20 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=retry",
+      "+test=snoop",
+      "+test=backpressure",
+      "+test=reset_core",
+      "+test=reset_csr",
+      "+test=registers",
+      "+test=strays",
+      "+test=retry +seed=2",
+      "+test=snoop +seed=3",
+      "+test=errors +seed=4"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/tansy_model.py",

@@ -1,0 +1,133 @@
+===============
+Design review
+===============
+
+Rows R1 to R10 are the findings of the architecture review, and rows S1 to S4
+those of the second review. Every fix is part of the specification, and each
+row names the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - At full rate with one skid entry, slots read at edges 5, 6 and 7 find
+       only two places when ``outN_ready`` falls for two cycles, and the third
+       sector is lost.
+     - serious
+     - The output register has two skid entries, and a read is issued only
+       when a place is free counting the reads in flight.
+     - ``+test=backpressure``
+   * - R2
+     - A write that cancels a SENT entry at the edge where its reread merges
+       leaves the entry CANCELLED for ever, so ``alloc_ready`` stays low once
+       the tail reaches the slot.
+     - serious
+     - The I1 slot is compared with the entries in the W2 cycle, and a
+       matching SENT entry becomes RETURNED and leaves the write compare.
+     - ``make model``, ``+test=snoop``
+   * - R3
+     - A cancel at the edge where ``retry_valid`` first rises frees the entry
+       while its request is on the pins, and the reread of the old address
+       later retires as the data of the slot's next allocation.
+     - serious
+     - An entry whose request is loaded, at that same edge included, becomes
+       CANCELLED and waits for its reread.
+     - ``make model``, ``+test=snoop``
+   * - R4
+     - The reread of a cancelled entry finds its slot FREE or DONE, and if
+       the stray rule acts first the entry is never freed.
+     - minor, a deadlock if misordered
+     - A sector that matches a CANCELLED entry is dropped and frees it, with
+       no count beyond the cancel.
+     - ``+test=snoop`` (stray and cancelled counters)
+   * - R5
+     - A write registered at the edge where an entry is allocated finds no
+       address to compare in its W2 cycle, so the hazard check is a cycle
+       late.
+     - serious, a missed target
+     - The address macro samples the read at edge 4 from D3, LOAD entries are
+       compared against the macro output, and the three earlier write
+       addresses are compared in the entry's first cycle.
+     - ``make model``, ``+test=snoop``
+   * - R6
+     - Read one way, the edge numbering samples the head's read address at
+       the edge of its own write and returns the old word. Read the other
+       way, the latency is 7 cycles, not 6.
+     - minor
+     - The PHY launches at edge 0, the macros sample the read at edge 5, the
+       L2 captures at edge 7, and ``latency_cycles`` counts the same way.
+     - ``+test=workload`` (``latency_cycles``, head read right after its
+       write)
+   * - R7
+     - With toggles in the register crossing, a core reset clears the answer
+       but not the request, so the next read is acknowledged at once with a
+       stale value and the core serves a read nobody made.
+     - serious
+     - A four-phase level handshake with an answer that resets low, new
+       requests only while the synchronized answer is low, a holding
+       register with no reset, and core registers answered with 0 until the
+       core is seen out of reset.
+     - ``+test=reset_core``, ``+test=reset_csr``
+   * - R8
+     - After a core reset the tail restarts, slot 10 is allocated to address
+       B, and the sector of an old read of slot 10 then retires as B's data.
+     - serious
+     - ``rst_core_n`` is asserted only with the reset of the channel's
+       scheduler and PHY read FIFOs.
+     - ``+test=reset_core``
+   * - R9
+     - A clock gate gets no enable during reset, so gated retry entries and
+       ``outN_valid`` stay unknown after reset or keep stale requests across
+       a reset in mid-traffic.
+     - serious
+     - Each gate's enable is the load enable or the domain's synchronized
+       reset.
+     - four-state simulation, ``+test=reset_core``, ``+test=reset_csr``
+   * - R10
+     - With the first-cut 236 x 118 um outline, lane 0 has 70.9 um east of
+       the keep-out. Five columns with their own 8 um channels take 81.8 um
+       (90.7 um with the address macro), and columns placed over the keep-out
+       end 3.7 um from the north edge.
+     - serious
+     - Columns 0 and 1, and 2 and 3, are mirrored pairs sharing one channel
+       (65.8 um for five columns). Lane 0's address macro and retry table sit
+       above the keep-out.
+     - CI floorplan check, first placement's congestion map
+   * - S1
+     - The check matrix was left open, so the write-path encoder and the
+       decoders could use different codes and reject good data.
+     - serious
+     - All 64 data columns and the check bit order are listed in the
+       specification.
+     - known vectors checked at the start of every testbench run, typed
+       syndromes in ``+test=errors``
+   * - S2
+     - The core reset rule left out the L2, which would go on waiting for
+       reads lost in the reset or take later sectors as their answers.
+     - serious
+     - The integration rule makes the L2 crossbar drop or error all
+       outstanding reads of the channel with the core reset, before the
+       scheduler allocates again.
+     - ``+test=reset_core`` (the L2 model drops its reads)
+   * - S3
+     - Asynchronous reset assertion reached the synchronous resets and the
+       clock gate enables directly, so flops could see reset change inside
+       their setup window.
+     - serious
+     - Two plain flops follow each synchronizer, so assertion is synchronous
+       too.
+     - four-state simulation, ``+test=reset_core``, ``+test=reset_csr``
+   * - S4
+     - A duplicate sector one or two cycles behind its first copy still finds
+       the slot in WAIT and escapes the stray check, so the slot is merged
+       twice.
+     - serious
+     - The I1 slot is compared with the slots in D2 and D3, and a match makes
+       the younger sector a stray.
+     - ``+test=strays``

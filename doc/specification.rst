@@ -1,0 +1,889 @@
+=========================
+tansy-ecc specification
+=========================
+
+tansy-ecc is the SEC-DED read return path of one HBM3E channel. It takes the
+channel's two pseudo-channel lanes from the PHY read FIFOs on the south edge,
+one 32-byte sector per lane per cycle, and checks and corrects each sector with
+four (72,64) decoders. The sector then waits in a 256-slot completion buffer
+and leaves on the north edge to the L2 crossbar in the order in which the
+scheduler allocated its slot. A sector that cannot be corrected is read once
+more through the scheduler on the west edge, unless a write to its address gets
+there first, in which case it leaves poisoned. A register port on the east
+edge, on its own clock, reads per-lane counters and a last-error log.
+
+The block is one flat level in ASAP7 with 22 SRAM macros, timed at 1.0625 GHz
+(941 ps) at SS, 0.63 V, 100 C, with hold also checked at FF. The two lanes are
+the same RTL (``tansy_lane``), but lane 0 sits beside the monitor keep-out and
+lane 1 does not, so a lane hardened on its own would not serve both places.
+
+Each lane takes a sector in every cycle and never stalls its input. With
+``outN_ready`` held high, both lanes together deliver 2 sectors per cycle, which
+is 2 x 32 B x 1.0625 GHz = 68 GB/s for the channel.
+
+Names
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - name and value
+   * - top module, sign-off configuration
+     - ``tansy_ecc`` (the change order is ``tansy_ecc_eco``)
+   * - core clock
+     - ``clk_core``, 1.0625 GHz, 941 ps in the SDC
+   * - register clock
+     - ``clk_csr``, 250 MHz (4 ns), asynchronous to ``clk_core``
+   * - resets
+     - ``rst_core_n`` and ``rst_csr_n``, active low, asserted asynchronously
+   * - modes
+     - ``func``, and ``shift`` (both clocks at 100 MHz, ``scan_en`` = 1,
+       ``test_mode`` = 1)
+   * - retry table depth
+     - parameter ``RETRY_DEPTH``, 8 planned, 4 to 16 allowed, fixed after the
+       first synthesis. The testbench never overrides it.
+
+Ports
+=====
+
+Every signal, with its direction, width, clock and budget, is listed in
+*tansy-ecc interface*, section Ports. The groups lie on the edges that their
+data flow needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 50 20
+
+   * - edge
+     - group
+     - contents
+     - pins
+   * - south
+     - ``in0_``, ``in1_``
+     - ingress lanes, valid only
+     - 2 x 299
+   * - south, centre
+     -
+     - ``clk_core``, ``rst_core_n``
+     - 2
+   * - north
+     - ``out0_``, ``out1_``
+     - retire output, valid and ready
+     - 2 x 272
+   * - west
+     - ``sched0_``, ``sched1_``
+     - allocate, write snoop, retry request
+     - 2 x 123
+   * - east
+     - ``csr_``
+     - register port
+     - 79
+   * - east
+     -
+     - ``clk_csr``, ``rst_csr_n``, ``scan_en``, ``test_mode``,
+       ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 20
+
+The block has 1,489 pins in all. Scan ports are present in the RTL with
+``scan_out`` tied low, and the chains are stitched after placement.
+
+Clocks and resets
+=================
+
+``clk_core`` clocks both lanes and the core side of the register crossing.
+``clk_csr`` clocks the register port. The two are asynchronous, and only the
+register crossing joins them.
+
+Every flop has a synchronous reset or none, because no ASAP7 scan flop has an
+asynchronous one. The exception is ``tansy_reset_sync``, which has two flops
+with asynchronous clear followed by two plain flops on the same clock. Its
+output is ``reset = test_mode ? !reset_n : !fourth_stage``. The internal reset
+is therefore synchronous at both edges. It asserts after the second edge
+that follows the pin falling and releases after the fourth edge that follows
+the pin rising, or the fifth if the rise lands close to an edge. Every
+synchronous reset and every clock gate's reset term takes this output. There
+are three instances:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - instance
+     - clock
+     - pin
+     - drives
+   * - core reset
+     - ``clk_core``
+     - ``rst_core_n``
+     - both lanes, the core side of the crossing
+   * - register reset
+     - ``clk_csr``
+     - ``rst_csr_n``
+     - the register port
+   * - register port's view of the core reset
+     - ``clk_csr``
+     - ``rst_core_n``
+     - the register port's core-access control
+
+The third instance clears asynchronously so that no pulse of ``rst_core_n`` is
+missed on the slower clock.
+
+No port accepts a transfer while the logic behind it is in reset. A reset of
+one domain alone does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - core domain
+     - register port
+   * - ``rst_core_n`` alone
+     - Pipeline valids, slot table (every slot FREE, head and tail at slot 0),
+       retry entries, retry output register, address write queue, output
+       register and skid entries, counters and logs all return to their reset
+       state. The lanes ignore ``inN_valid`` and ``schedN_write_valid``,
+       and hold ``schedN_alloc_ready``, ``schedN_retry_valid`` and
+       ``outN_valid`` low.
+       Every sector and reread in flight is lost, which the integration rule
+       on resets makes safe.
+     - Keeps running. ID, SCRATCH and STATUS answer as usual. Core registers
+       read 0 and CLEAR is dropped until the port has seen the core out of
+       reset with the crossing's answer low, and STATUS bit 0 reads 0 over
+       that time.
+   * - ``rst_csr_n`` alone
+     - Keeps running. Lanes, counters and logs are not disturbed.
+     - SCRATCH returns to 0. ``csr_ack`` stays low and any access in progress
+       is abandoned. Core accesses resume once the port sees the crossing's
+       answer low.
+
+The macros and the crossing's holding register are not reset. Every macro
+word is written before it is read, and the holding register is loaded before
+it is taken.
+
+Lane pipeline
+=============
+
+One lane is shown. The other is identical. The PHY launches a sector onto the
+south pins at edge 0, and each stage registers its result at the edge given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 84
+
+   * - stage
+     - edge
+     - work
+   * - I1
+     - 1
+     - input register at the south pins
+   * - D2
+     - 2
+     - four 8-bit syndromes, slot state and retry entries looked up by slot,
+       duplicate check
+   * - D3
+     - 3
+     - syndrome decode, bit flip, word status (clean, corrected,
+       uncorrectable). A first attempt that will need a retry starts its
+       address read here, and the address macro samples it at edge 4.
+   * - M4
+     - 4
+     - sector merge with severity and slot state, completion buffer write,
+       slot state update, retry entry allocation, last-error log write
+   * - R5
+     - 5
+     - head slot read, sampled by the buffer macros one edge after the slot's
+       own write at edge 4. The slot becomes FREE and the head moves on.
+   * - R6
+     - 6
+     - row select into the output register at the north pins
+
+The L2 captures the sector from the north pins at edge 7. A clean or corrected
+sector that is its lane's oldest therefore takes 7 cycles from the launch edge
+at the south pins to the edge of the north handshake, against the limit of 8.
+The testbench figure ``latency_cycles`` counts the same way. One cycle is
+spare. Any stage added must be shown in this table, and it can't be taken
+lightly, because the L2's return timing sets the latency.
+
+The write snoop has its own two stages on the west side. A write is
+registered at the west pins (W1) and compared with the retry entries in the
+next cycle (W2), which is the one-cycle hazard check of the targets.
+
+Retire side
+-----------
+
+The retire side reads the head slot when it is DONE or cancelled, and frees
+it. A read is committed at R5, two edges before the output register can take
+its word, so the output register has two skid entries behind it. A read is
+issued only when the output register, the skid entries and the read in flight
+leave a place free. Reads then run at full rate while ``outN_ready`` is high
+and stop without loss when it falls, and ``outN_ready`` never reaches the
+macro read path.
+
+SEC-DED code
+============
+
+Each 8-byte word is protected by an odd-weight-column (72,64) SEC-DED code in
+the manner of Hsiao, as cited in "Exploring Error Correction Circuits on RISC-V
+based Systems for Space Applications", section II.A. The matrix is fixed here
+and the write-path encoder outside the block must use exactly the same one.
+
+The check matrix H has rows r = 0 to 7 and 72 columns. A column is an 8-bit
+value whose bit r is the entry in row r. The columns are assigned as follows:
+
+* Check bit j has column ``1 << j``.
+* Data bits 0 to 55 take the 56 weight-3 values in increasing numeric order.
+* Data bit 56+i (i = 0 to 7) takes the 8-bit complement of
+  ``(1 << i) | (1 << ((i+1) % 8)) | (1 << ((i+3) % 8))``, a weight-5 value.
+
+Every row then holds exactly 26 data bits and its check bit. Word ``w`` of a
+sector is ``data[64w+63:64w]`` with ``check[8w+7:8w]``, and bit j of that check
+byte is check bit j.
+
+.. list-table:: Columns of H in hex (bit = row label + column offset)
+   :header-rows: 1
+   :stub-columns: 1
+
+   * - bits
+     - +0
+     - +1
+     - +2
+     - +3
+     - +4
+     - +5
+     - +6
+     - +7
+   * - data 0
+     - 07
+     - 0B
+     - 0D
+     - 0E
+     - 13
+     - 15
+     - 16
+     - 19
+   * - data 8
+     - 1A
+     - 1C
+     - 23
+     - 25
+     - 26
+     - 29
+     - 2A
+     - 2C
+   * - data 16
+     - 31
+     - 32
+     - 34
+     - 38
+     - 43
+     - 45
+     - 46
+     - 49
+   * - data 24
+     - 4A
+     - 4C
+     - 51
+     - 52
+     - 54
+     - 58
+     - 61
+     - 62
+   * - data 32
+     - 64
+     - 68
+     - 70
+     - 83
+     - 85
+     - 86
+     - 89
+     - 8A
+   * - data 40
+     - 8C
+     - 91
+     - 92
+     - 94
+     - 98
+     - A1
+     - A2
+     - A4
+   * - data 48
+     - A8
+     - B0
+     - C1
+     - C2
+     - C4
+     - C8
+     - D0
+     - E0
+   * - data 56
+     - F4
+     - E9
+     - D3
+     - A7
+     - 4F
+     - 9E
+     - 3D
+     - 7A
+   * - check 0
+     - 01
+     - 02
+     - 04
+     - 08
+     - 10
+     - 20
+     - 40
+     - 80
+
+For example, data bit 27 has column 52, so it enters check bits 1, 4 and 6,
+and check bit 5 has column 20.
+
+The encoder sets check bit j to the XOR of the data bits whose column has
+bit j set. The syndrome is the encoder's result on the received data XOR the
+received check byte. The decoder reads it as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - syndrome
+     - result
+   * - 0
+     - clean
+   * - equal to the column of data bit k
+     - data bit k is flipped, corrected
+   * - weight 1
+     - a check bit was wrong, data unchanged, corrected
+   * - any other non-zero value
+     - uncorrectable, data passed through unchanged
+
+Any other non-zero value means an even weight or an odd weight that matches no
+column. Every single-bit error is corrected and every double-bit error is
+uncorrectable. A triple-bit error can alias a column and be miscorrected, as
+with any SEC-DED code.
+
+These words were encoded with the table and can serve as known vectors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - data (hex)
+     - check (hex)
+   * - ``0000000000000000``
+     - ``00``
+   * - ``0000000000000001``
+     - ``07``
+   * - ``8000000000000000``
+     - ``7A``
+   * - ``FFFFFFFFFFFFFFFF``
+     - ``00``
+   * - ``0123456789ABCDEF``
+     - ``A9``
+   * - ``DEADBEEFCAFEF00D``
+     - ``41``
+
+A sector with words 0 to 3 of ``0123456789ABCDEF``, ``DEADBEEFCAFEF00D``, 0 and
+``FFFFFFFFFFFFFFFF`` has ``check[31:0]`` = ``000041A9``. Flipping data bit 0
+of any word gives syndrome ``07``, and flipping data bits 0 and 1 together
+gives ``0C``, which is uncorrectable.
+
+Status merge
+============
+
+At M4 the four word results and the on-die severity decide the sector. The
+severity is the HBM3E on-die ECC report (0 no error, 1 single-bit corrected,
+2 multi-bit corrected, 3 uncorrectable).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 24 16
+
+   * - attempt
+     - any word uncorrectable, or severity 3
+     - else any word corrected, or severity 1 or 2
+     - else
+   * - first
+     - If a retry entry is free, the slot goes to RETRY, an entry is
+       allocated and class 2 with its mask is written. Otherwise the slot is
+       DONE with class 2 and its mask (overflow).
+     - DONE, class 1
+     - DONE, class 0
+   * - reread
+     - DONE, class 2 with its mask
+     - DONE, class 1
+     - DONE, class 0
+
+The poison mask holds the uncorrectable words. When the severity is 3 and no
+word is uncorrectable, all four words are marked. A class 1 sector has poison
+0. The buffer is written on every attempt that is not a stray, with the data
+after correction and any uncorrectable word as received, so a sector that fails
+again retires with only its bad words poisoned. A reread's merge frees its
+retry entry.
+
+The merge owns the buffer's write port. A later cancel never writes the
+buffer. It only makes the slot DONE with poison-all, which the retire side
+applies at R6 as poison ``1111`` and class 2. Whether a slot has been
+cancelled can be deduced from the retry table, so the cancel need not write
+the slot table either. A slot in RETRY whose entry is no longer in LOAD,
+REQUEST, SENT or RETURNED reads as DONE with poison-all. That saves a slot
+write port for up to ``RETRY_DEPTH`` cancels in one cycle.
+
+Slots and the completion buffer
+===============================
+
+Each lane's buffer holds 256 slots in ten ``fakeregfile_128x64`` macros
+(1R1W), five columns wide and two rows deep. Slot ``s`` lives in row ``s[7]``
+at address ``s[6:0]`` in all five columns. Column ``c`` holds bits 64c to
+64c+63 of the slot's 320-bit word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - bits
+     - contents
+   * - 255:0
+     - data after correction
+   * - 259:256
+     - poison mask
+   * - 261:260
+     - class
+   * - 319:262
+     - spare, written as zero
+
+Every slot has a state (FREE, WAIT, RETRY or DONE), and a cancelled slot is
+read as DONE with poison-all. The allocate handshake on the west edge takes
+the slot at the tail pointer, marks it WAIT and queues its address for the
+address store. ``schedN_alloc_slot`` is the tail slot. ``schedN_alloc_ready``
+comes from a flop gated by the core reset. It allows an allocation only when
+the buffer is not full, no retry entry holds the tail slot and the address
+write queue has room. The flop looks one slot ahead at each allocation, and a
+slot, entry or queue place freed at an edge is seen one edge later. Slots
+retire in order from the head pointer. A retirable head slot is read at R5 and
+becomes FREE at that edge.
+
+A sector in I1 is sorted by its slot in its I1 cycle, and the result is
+registered at D2. The first rule that matches applies:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - slot at I1
+     - the sector is
+   * - matches a SENT entry whose request has been accepted
+     - a reread, and the entry becomes RETURNED at the end of the I1 cycle
+   * - matches a CANCELLED entry whose request has been accepted
+     - dropped, and the entry becomes FREE at the end of the I1 cycle
+   * - WAIT, held by no retry entry, and not equal to the slot of a first
+       attempt or reread in D2 or D3
+     - a first attempt
+   * - anything else
+     - a stray
+
+Anything else covers a slot that is FREE or DONE, a slot in RETRY whose entry
+is in LOAD, REQUEST, SENT without acceptance or RETURNED, a CANCELLED entry
+whose request is still on the port, and a duplicate in D2 or D3. A stray
+writes nothing, changes no state and increments the stray counter. A dropped
+sector is counted nowhere, because its cancel was counted when it happened.
+
+A CANCELLED entry drops a sector only once its request has been accepted. A
+sector that arrives while the request is still on the port can only be a
+stray under the scheduler's rules, and freeing the entry then would let the
+request leave for a slot that could be allocated again (design review case
+R3).
+
+The duplicate rule covers a second sector one or two cycles behind the first.
+From three cycles behind, the first sector's M4 update is already seen in the
+slot state. For one slot launched at edges L, L+1, L+2 and L+3, only the first
+is merged, and the other three are strays.
+
+Retry table, address store and write snoop
+==========================================
+
+Each lane has ``RETRY_DEPTH`` entries. An entry holds a slot, its 34-bit
+address and a state (FREE, LOAD, REQUEST, SENT, RETURNED or CANCELLED).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - state
+     - meaning and exit
+   * - LOAD
+     - Allocated at M4, lowest free index first. In this one cycle the
+       address is at the address macro's output, or comes from the write
+       queue if the slot's allocation write is still queued. It is compared
+       with the W2 write and with the three W2 write addresses of the
+       previous three cycles. The entry then goes to REQUEST with the address
+       latched, or is freed if cancelled.
+   * - REQUEST
+     - Waits for the retry output register, which loads when it is empty or
+       accepted in the same cycle. The lowest index wins. Loading the
+       request moves the entry to SENT.
+   * - SENT
+     - The output register holds ``retry_valid``, address, slot and entry
+       index, and ``retry_valid`` stays high until ``retry_ready``. Once the
+       request is accepted, an I1 sector with the entry's slot is its reread
+       and moves the entry to RETURNED.
+   * - RETURNED
+     - The reread is in the pipeline and the entry is out of the write
+       compare. It is freed at the reread's M4 merge.
+   * - CANCELLED
+     - A write cancelled the entry after its request was loaded. The request
+       stays on the port until accepted, and the entry then waits for its
+       reread, which is dropped at I1 and frees it.
+
+A slot is never allocated again while any entry holds it.
+
+Address store
+-------------
+
+The slot's address is kept in the lane's ``fakeram7_256x34``, a single-port
+macro. Reads for new entries have priority. Each allocation write
+(slot and address) waits in a queue of ``RETRY_DEPTH`` places and is written
+in a cycle with no read, and ``schedN_alloc_ready`` needs room in that queue.
+A read of a slot whose write is still queued takes the address from the queue.
+Each retry costs the port one cycle and each reread frees one, so the queue
+fills only when more than ``RETRY_DEPTH`` retries are outstanding.
+
+Write snoop
+-----------
+
+Every write is registered at the west pins (W1). In W2 its address is compared
+with every entry in LOAD (against the macro output), REQUEST or SENT, and a
+match cancels at the end of W2. One write can cancel several entries.
+
+The three W2 addresses kept for LOAD close the gap before the entry exists.
+With the sector launched at edge 0, the writes registered at edges 1, 2 and 3
+are compared from the history, the write registered at edge 4 in the LOAD
+cycle itself, and every later one in REQUEST or SENT. Every write issued from
+the sector's launch onwards is therefore checked, and the scheduler's ordering
+rule covers the time before.
+
+The I1 slot is compared with the entries in the same cycle as W2. A SENT
+entry that matches it becomes RETURNED and leaves the write compare in that
+cycle, because a write seen from then on is ordered after the reread. No cancel
+can then change the slot between D2 and M4.
+
+A cancel marks the slot DONE with poison-all and counts one cancel. What
+happens to the entry depends on whether its request has been loaded:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - entry at the cancel
+     - entry afterwards
+   * - LOAD, or REQUEST not loaded into the retry output register
+     - FREE at once, and no request is raised
+   * - REQUEST loaded at the same edge as the cancel, or SENT
+     - CANCELLED. The request stays on the port until accepted, and the
+       reread is dropped.
+
+The block relies on two rules from the scheduler, which are given in
+*tansy-ecc integration notes*. These rules and the two Murphi models are the
+block's ordering argument.
+
+Register port and crossing
+==========================
+
+The register port runs on ``clk_csr`` with a four-phase request and
+acknowledge. The register map and the access rules are in *tansy-ecc
+interface*, section Registers. ID, SCRATCH, STATUS and unmapped addresses are
+answered in the ``clk_csr`` domain. CLEAR and the lane registers live in the
+core domain and are reached through a level handshake:
+
+#. The port registers the access and raises a request level, which
+   ``tansy_sync`` brings into ``clk_core``.
+#. The core side (``tansy_csr_bridge``) serves it when it is armed, the
+   request is high and its answer is low. It is armed once it has seen the
+   synchronized request low after its own reset.
+#. Serving loads a command register from the held access (address bits 11:2,
+   the write flag and write data bits 1:0). At the next edge the selected
+   lane register is captured into a holding register with no reset, any
+   CLEAR is issued as a one-cycle pulse, and the answer level rises. The
+   answer resets low and falls once the synchronized request falls.
+#. The port takes the holding register once the synchronized answer is high,
+   raises ``csr_ack`` and drops the request. It raises a new request only
+   while the synchronized answer is low.
+
+The port keeps its own view of the core reset, a ``tansy_reset_sync`` on
+``clk_csr`` driven by ``rst_core_n``. While that view is asserted, and until the
+port has seen it released with the answer low, core accesses are answered at
+once with read data 0 and writes are dropped. An access waiting for its answer
+is ended the same way. STATUS bit 0 shows whether core accesses go through.
+
+Every crossing goes from flop to flop, and the lane read mux stays inside
+``clk_core``. The held access and the holding register hold still for at least
+two edges of the receiving clock before they are sampled. Each crossing path
+is therefore bounded in the SDC by a maximum delay of one ``clk_core`` period
+(941 ps) with clock latency ignored, and has no hold check.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is twice as wide as tall, and it is sized for 52% starting
+utilization of cells and macros over the core less the keep-out. The core
+sits 2.16 um (eight rows) inside the die. With die height H, width 2H and a
+keep-out of side 0.4H, the area is
+
+  (2H - 4.32)(H - 4.32) - (0.4H - 2.16)\ :sup:`2` = (cells + macros) / 0.52
+
+and H is rounded to whole rows of 0.27 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - item
+     - value
+   * - standard cells (plan estimate)
+     - 48,000 x 0.145 um\ :sup:`2` = 6,960 um\ :sup:`2`
+   * - ``fakeregfile_128x64``, 8.36 x 33.6 um
+     - 20 x 280.9 = 5,618 um\ :sup:`2`
+   * - ``fakeram7_256x34``, 8.93 x 42.0 um
+     - 2 x 375.1 = 750 um\ :sup:`2`
+   * - area needed at 52%
+     - (6,960 + 6,368) / 0.52 = 25,630 um\ :sup:`2`
+   * - die
+     - H = 121.08, rounded to 448 rows, so 241.92 x 120.96 um
+   * - keep-out
+     - W/5 = 48.38 um square
+   * - core less keep-out
+     - 237.60 x 116.64 - 46.22\ :sup:`2` = 25,577 um\ :sup:`2`, 52.1%
+
+The cells take 36% of the core area left for them (19,210 um\ :sup:`2`),
+which leaves room for the wide XOR trees. The cell count and the die are the
+plan's estimate. The floorplan script solves the same equation from the
+synthesized netlist, and the synthesized figures are kept in the runs record.
+
+The keep-out is a W/5 square in the southwest corner, which holds the
+channel's process and thermal monitor. It is blocked for placement and for
+routing on M1 to M7, its rows are cut back to its east edge, and no pins are
+placed along its sides.
+
+Macros
+------
+
+Lane 0 takes the west half and lane 1 the east half. In each lane the ten
+buffer macros form five columns of two (row 0 south, row 1 north) in a middle
+band. Column ``c`` sits over the south pins of word ``c``, so the path from the
+decoders to the macros runs straight north.
+
+Lane 0 has 120.96 - 48.38 = 72.58 um east of the keep-out. Five columns of
+8.36 um, each with its own 8 um channel, would take 5 x 16.36 = 81.8 um, and
+90.7 um with the address macro. Columns placed over the keep-out would end
+120.96 - 48.38 - 67.2 = 5.4 um from the north edge, too little for the output
+registers and skid entries of 270 bits each. We therefore mirror columns 0 and
+1, and 2 and 3, in pairs (MY and R0) whose pins face one 8 um channel between
+them. Column 4 stays R0 and has its own channel to the west.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - part
+     - size
+   * - pair of columns with their channel
+     - 8.36 + 8 + 8.36 = 24.72 um
+   * - two pairs
+     - 49.44 um
+   * - channel and column 4
+     - 16.36 um
+   * - five columns, three channels
+     - 65.8 um, 6.8 um under the 72.58 um
+   * - two rows deep
+     - 2 x 33.6 = 67.2 um
+
+The channels hold pin access, write drivers and the read select. The columns
+are centred in the space east of the keep-out. The stack of 67.2 um is centred
+in the height, which leaves (120.96 - 67.2) / 2 = 26.9 um below for the
+ingress registers and decoders (I1 to D3) and 26.9 um above for the retire
+logic and the output registers (R5, R6).
+
+Lane 0's ``fakeram7_256x34`` and its retry table sit above the keep-out by
+the ``sched0_`` pins. Lane 1's ``fakeram7_256x34`` sits one channel east of
+the centre line, and lane 1's columns are centred in the 101.9 um between
+that macro's channel and the east core edge. The register port sits in the
+space east of lane 1's columns, by its pins. If a smaller netlist makes lane 0
+too narrow, the script narrows the channels, and below 4 um it stops.
+
+Pins
+----
+
+Pins on the south and north edges use M5 and those on the west and east edges
+use M4, both at a 0.048 um pitch. Each word's pins (72 south, 64 north) are
+spread over its column and half of the channel beside it, which is at least
+12.36 um, or 0.17 um (3.6 tracks) per pin. The remaining lane pins lie over
+column 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 12 36
+
+   * - edge
+     - groups
+     - pins
+     - spacing
+   * - south
+     - ``in0_`` under lane 0's columns, ``clk_core`` and ``rst_core_n`` at
+       the centre, ``in1_`` under lane 1's columns
+     - 600
+     - 0.17 um at the densest
+   * - north
+     - ``out0_`` over lane 0's columns, ``out1_`` over lane 1's
+     - 544
+     - 0.19 um at the densest
+   * - west
+     - ``sched0_`` in the lower half above the keep-out, ``sched1_`` in the
+       upper half
+     - 246
+     - 123 pins in 34.1 um, 0.28 um (5.8 tracks)
+   * - east
+     - ``csr_``, clock, reset and test pins
+     - 99
+     - 1.1 um
+
+The order of bits along each edge is given in *tansy-ecc integration notes*.
+Lane 1's west signals cross lane 0 on M6 and M7 over the macros. More than 500
+bits converge on the north edge and the ingress pins are the densest, so the
+first placement's congestion map must show both to be routable.
+
+Power grid
+----------
+
+Signals route on M1 to M7. The grid is built as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - layer
+     - use
+   * - M1, M2
+     - rails along the cell rows
+   * - M5, M6
+     - straps at 5.4 um pitch
+   * - M7
+     - straps at 10.8 um pitch
+   * - M8, M9
+     - straps at 21.6 um pitch where the chip grid lands, with the block's
+       supply pins on M9
+   * - macro grids
+     - M5 straps at 2.16 um over each macro, joining its M4 supply pins to M6
+
+Static IR drop is read with sources where each M9 strap crosses the north and
+south die edges, where the chip grid enters the block. The macros count 2 mW
+each for ``fakeregfile_128x64`` and 1 mW each for ``fakeram7_256x34``, 42 mW
+for the 22 macros, and the cells take their power from the workload's
+activity. The limit is 3% of 0.63 V, 18.9 mV on each rail. This is the
+block's share, and the chip grid's own drop adds to it.
+
+Clocking and timing budget
+==========================
+
+``clk_core`` enters at the centre of the south edge between the two lanes and
+``clk_csr`` on the east edge. Both trees are built by clock tree synthesis.
+The sign-off check counts port budgets from the mean clock arrival at the
+registers, so the registers on each port path are kept within the
+specification's skew limit of that mean (for ASAP7, 5% of the period or
+30 ps).
+
+Timing uses a 941 ps period, 28 ps setup and 8 ps hold uncertainty, and 5%
+derate on cells and nets. The macros' Liberty is typical only, so they get
+10%, and their figures are estimates. Minimum delays are zero at every port.
+Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 26 28
+
+   * - path
+     - budget
+     - arithmetic
+     - consequence
+   * - south inputs to I1
+     - arrive 425 ps after the edge
+     - 941 - 425 - 28 = 488 ps
+     - I1 flops sit at the south edge
+   * - west inputs
+     - arrive 375 ps after the edge
+     - 941 - 375 - 28 = 538 ps
+     - W1 and the allocate register sit by the west pins
+   * - west outputs
+     - due 425 ps before the edge
+     - 941 - 425 - 28 = 488 ps
+     - driven from flops. ``alloc_ready`` and ``retry_valid`` pass one gate
+       with the core reset, so the reset net's arrival counts here.
+   * - north outputs
+     - due 515 ps before the edge
+     - 941 - 515 - 28 = 398 ps
+     - output register sits at the north edge, ``outN_valid`` gated with the
+       core reset like the west outputs
+   * - ``outN_ready``
+     - arrives 515 ps after the edge
+     - 941 - 515 - 28 = 398 ps
+     - reaches only the output register and skid enables
+   * - R5 to R6
+     - macro clock-to-output 218 ps, 240 ps with 10%
+     - 941 - 240 - 28 = 673 ps, less setup, about 600 ps
+     - row select and the wire north
+   * - register port
+     - 2 ns in and out of 4 ns
+     - 4,000 - 2,000 - 28 = 1,972 ps
+     - no pressure
+   * - scan ports, ``shift``
+     - 4 ns in and out of 10 ns
+     - 10,000 - 4,000 - 28 = 5,972 ps
+     - no pressure
+
+With the late derate of 5% each budget holds about 5% less nominal delay, 465
+ps for the south inputs. With zero minimum input delay, each path from an input
+pin to its register must be longer than the clock's arrival there plus the
+8 ps hold uncertainty and the flop's hold time, so hold is repaired at the port
+registers. The reset pins are asynchronous inputs and are bounded like the
+crossings.
+
+SLVT cells stay at or under 35% of all cells.
+
+Test and clock gating
+=====================
+
+Every register group with a load enable sits behind ``tansy_clock_gate``,
+which wraps ``ICGx1_ASAP7_75t_L`` with ``ENA = enable | reset`` and
+``SE = scan_en``. This covers pipeline stages on their valid, retry entries,
+slot-table groups, counters, log, register port registers, output registers
+and skid entries. The reset term lets the synchronous resets reach the gated
+flops, since no load enable is high during reset.
+
+In ``shift`` mode ``test_mode`` routes each raw reset pin around its
+synchronizer, so that the resets are controllable, and ``scan_en`` opens every
+clock gate. Flops are swapped to scan flops (``SDFHx*``) and stitched into
+eight chains after placement, with lengths within 5% of each other. A lockup
+latch sits where a chain passes from ``clk_csr`` flops to ``clk_core`` flops,
+and no chain ends on a synchronizer's first stage. The chain lengths follow
+from the synthesized flop count and are kept in the runs record.
+
+Verification
+============
+
+The self-checking testbench is written from this specification and the
+interface document. Its runs are ``+test=workload``, ``errors``, ``retry``,
+``snoop``, ``backpressure``, ``reset_core``, ``reset_csr``, ``registers`` and
+``strays``. The workload run holds ``outN_ready`` high with clean and corrected
+traffic and prints ``FIGURE sectors_per_cycle`` (sectors leaving the north
+pins of both lanes per core cycle, 2.0 at full rate) and ``FIGURE
+latency_cycles`` (worst latency of a lane's oldest sector, counted as above).
+
+The retry and write-ordering rules are model-checked in Murphi by ``make
+model``, once as messages between scheduler, PHY and block, and once as the
+lane's pipeline cycle by cycle with its tables. A short four-state simulation
+checks that no control output is unknown after reset, and a scan shift
+simulation runs through every chain.

@@ -1,0 +1,24 @@
+// Completion buffer macro, one clock for both ports
+module tansy_regfile_128x64 (
+  input  wire        clock,
+  input  wire        write_enable,
+  input  wire [6:0]  write_address,
+  input  wire [63:0] write_data,
+  input  wire        read_enable,
+  input  wire [6:0]  read_address,
+  output wire [63:0] read_data
+);
+
+  fakeregfile_128x64 macro (
+    .wclk(clock),
+    .wen_in(write_enable),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}}),
+    .rclk(clock),
+    .ren_in(read_enable),
+    .raddr_in(read_address),
+    .rdata_out(read_data)
+  );
+
+endmodule
