@@ -1,0 +1,206 @@
+# tansy_ecc placement
+
+set start_time [clock seconds]
+source [file dirname [info script]]/libraries.tcl
+read_db $::env(INPUT_DB)
+
+# The platform's list keeps out slow hold buffers and the smallest drives, and scan flops and clock gates
+# except where we place them ourselves.
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Constraints
+# A constraint that names nothing only warns in OpenSTA, so the stage stops on any warning here.
+utl::redirectStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_log [utl::redirectStringEnd]
+puts -nonewline $sdc_log
+if {[regexp {WARNING|ERROR} $sdc_log]} {
+    error "the constraints did not read cleanly"
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set reports $::env(FLOW_REPORTS)
+set step_times {}
+
+proc step_done {name} {
+    global step_times start_time
+    lappend step_times "$name [expr {[clock seconds] - $start_time}] s"
+}
+
+# Taps
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x 2 -halo_width_y 2
+global_connect
+
+# Global placement
+global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
+step_done "global placement"
+
+# Tie cells from synthesis, one for each load
+repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
+repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
+
+# Scan flops
+# ASAP7 has no scan flop with the plain flop's pins, so each DFFHQN/DFFLQN is rebuilt as the SDFH/SDFL of the
+# same drive and threshold under its own name, with its nets and place. Flops with an asynchronous reset
+# (the reset synchronizers) have no scan twin and stay as they are. SI and SE get their own tie cell until
+# the chains are stitched.
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] -> edge drive vt]} continue
+    set scan_master [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt]
+    lassign [$inst getLocation] x y
+    set orient [$inst getOrient]
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            dict set nets [[$iterm getMTerm] getName] [$iterm getNet]
+        }
+    }
+    odb::dbInst_destroy $inst
+    set scan [odb::dbInst_create $block $scan_master $name]
+    dict for {pin net} $nets {
+        [$scan findITerm $pin] connect $net
+    }
+    $scan setOrient $orient
+    $scan setLocation $x $y
+    $scan setPlacementStatus PLACED
+
+    set tie [odb::dbInst_create $block $tie_master scan_tie_$swapped]
+    set tie_net [odb::dbNet_create $block scan_tie_$swapped]
+    [$tie findITerm L] connect $tie_net
+    [$scan findITerm SI] connect $tie_net
+    [$scan findITerm SE] connect $tie_net
+    $tie setLocation $x $y
+    $tie setPlacementStatus PLACED
+    incr swapped
+}
+global_connect
+step_done "scan flops"
+
+# Port buffers and electrical repair
+# buffer_ports and repair_design pass over inputs that case analysis holds, yet scan_en and test_mode need a
+# port buffer and a buffer tree like any other input, so we free them while the two run.
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+global_connect
+step_done "repair_design"
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+step_done "detailed placement"
+
+# Supplies and constrained endpoints
+set unconnected {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            lappend unconnected "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $unconnected]} {
+    error "[llength $unconnected] supply pins without a net: [lrange $unconnected 0 9]"
+}
+utl::redirectStringBegin
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+set setup_log [utl::redirectStringEnd]
+if {[string trim $setup_log] ne ""} {
+    puts $setup_log
+    error "check_setup found unconstrained or unclocked paths"
+}
+
+write_db $::env(OUTPUT_DB)
+
+# Timing at SS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/4_place_paths.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_place_electrical.txt
+set worst_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set total_slack [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set path_lines {}
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -sort_by_slack] {
+    lappend path_lines [list [get_property $path slack] [format {%8.1f  %s -> %s} [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]]
+}
+set path_lines [lmap line [lrange [lsort -real -index 0 $path_lines] 0 19] {lindex $line 1}]
+step_done "timing"
+
+# Congestion
+utl::redirectStringBegin
+global_route -allow_congestion -verbose -congestion_report_file $reports/4_place_congestion.rpt
+set route_log [utl::redirectStringEnd]
+puts $route_log
+set congestion {}
+set inside 0
+foreach line [split $route_log \n] {
+    if {[string match {*Final congestion report*} $line]} {
+        set inside 1
+    }
+    if {$inside} {
+        lappend congestion $line
+    }
+    if {$inside && [string match {Total*} [string trim $line]]} {
+        set inside 0
+    }
+}
+step_done "global route estimate"
+
+# Picture boxes: macros, flops, other cells and the keep-out
+set boxes [open $reports/4_place_boxes.txt w]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        set kind macro
+    } elseif {[$master isSequential]} {
+        set kind flop
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+        set kind tap
+    } else {
+        set kind cell
+    }
+    puts $boxes "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    puts $boxes "keepout [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+}
+set die [$block getDieArea]
+puts $boxes "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
+close $boxes
+
+# Report
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set count {cells 0 flops 0 logic 0 buffers 0 ties 0 taps 0}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set kind [expr {[regexp {^(BUF|HB)} [$master getName]] ? "buffers" : [regexp {^TIE} [$master getName]] ? "ties" :
+        [regexp {^TAP} [$master getName]] ? "taps" : [regexp {^(DFF|SDF)} [$master getName]] ? "flops" : "logic"}]
+    dict incr count $kind
+    dict incr count cells
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set report [open $reports/4_place.txt w]
+puts $report "scan flops swapped: $swapped"
+puts $report "placed cells: [dict get $count cells] ([join [lmap kind {flops logic buffers ties taps} {format "%s %d" $kind [dict get $count $kind]}] {, }])"
+puts $report "cell area [format %.1f $cell_area] um2"
+puts $report "WNS [format %.1f $worst_slack] ps, TNS [format %.1f $total_slack] ps (SS, func)"
+puts $report "worst paths (slack ps, start -> end):"
+puts $report [join $path_lines \n]
+puts $report "congestion (global_route -allow_congestion):"
+puts $report [join $congestion \n]
+puts $report "runtime by step (cumulative): [join $step_times {, }]"
+close $report
