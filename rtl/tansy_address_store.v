@@ -1,7 +1,9 @@
 // Address of every allocated slot of one lane, in a single-port 256x34 macro.
 // Reads for new retry entries have the port, so each allocation waits in a queue as deep as the retry
-// table and is written whenever no read is due. A read of a slot whose write is still queued takes the
-// address from the queue instead, and either source is presented in the cycle after the read.
+// table and is written whenever no read is due. An allocation comes from the lane's allocation register
+// one edge after its handshake, counts as queued from then on, and goes straight to the macro when nothing
+// is queued ahead of it. A read of a slot whose write is still queued takes the address from the queue
+// instead, and either source is presented in the cycle after the read.
 module tansy_address_store #(
     parameter RETRY_DEPTH = 8
 ) (
@@ -30,9 +32,12 @@ module tansy_address_store #(
     wire [8*RETRY_DEPTH-1:0]  queue_slots;
     wire [34*RETRY_DEPTH-1:0] queue_addresses;
 
-    wire pop = ~read & (count != 5'd0);
+    wire queued = count != 5'd0;
+    wire pop = ~read & (queued | push);
+    wire enqueue = push & (queued | read);
+    wire dequeue = pop & queued;
 
-    wire [31:0] occupied = {27'd0, count};
+    wire [31:0] occupied = {27'd0, count} + {31'd0, push};
 
     assign room_for_one = occupied < RETRY_DEPTH;
     assign room_for_two = occupied < RETRY_DEPTH - 1;
@@ -40,9 +45,9 @@ module tansy_address_store #(
     always @(posedge clk) begin
         if (reset) begin
             count <= 5'd0;
-        end else if (push & ~pop) begin
+        end else if (enqueue & ~dequeue) begin
             count <= count + 5'd1;
-        end else if (pop & ~push) begin
+        end else if (dequeue & ~enqueue) begin
             count <= count - 5'd1;
         end
     end
@@ -52,7 +57,7 @@ module tansy_address_store #(
 
     tansy_clock_gate write_pointer_gate (
         .clock       (clk),
-        .enable      (push),
+        .enable      (enqueue),
         .reset       (reset),
         .scan_enable (scan_en),
         .gated_clock (write_pointer_clock)
@@ -60,7 +65,7 @@ module tansy_address_store #(
 
     tansy_clock_gate read_pointer_gate (
         .clock       (clk),
-        .enable      (pop),
+        .enable      (dequeue),
         .reset       (reset),
         .scan_enable (scan_en),
         .gated_clock (read_pointer_clock)
@@ -86,8 +91,8 @@ module tansy_address_store #(
             reg  [7:0]  slot;
             reg  [33:0] address;
             wire        entry_clock;
-            wire        fill = push & write_pointer[e];
-            wire        drain = pop & read_pointer[e];
+            wire        fill = enqueue & write_pointer[e];
+            wire        drain = dequeue & read_pointer[e];
 
             tansy_clock_gate gate (
                 .clock       (clk),
@@ -135,14 +140,16 @@ module tansy_address_store #(
     end
 
     // macro port
+    wire [7:0]  write_slot = queued ? head_slot : push_slot;
+    wire [33:0] write_address = queued ? head_address : push_address;
     wire [33:0] stored_address;
 
     tansy_sram_256x34 sram (
         .clock        (clk),
         .enable       (read | pop),
         .write_enable (pop),
-        .address      (read ? read_slot : head_slot),
-        .write_data   (head_address),
+        .address      (read ? read_slot : write_slot),
+        .write_data   (write_address),
         .read_data    (stored_address)
     );
 

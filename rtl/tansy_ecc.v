@@ -1,6 +1,6 @@
 // SEC-DED read return path of one HBM3E channel, two pseudo-channel lanes
 module tansy_ecc #(
-  parameter RETRY_DEPTH = 8
+  parameter RETRY_DEPTH = 16
 ) (
   input  wire           clk_core,
   input  wire           rst_core_n,
@@ -62,6 +62,7 @@ module tansy_ecc #(
 
   // Reset synchronizers
   wire core_reset;
+  wire core_reset_next;
   wire csr_reset;
   wire csr_core_reset;
 
@@ -69,14 +70,16 @@ module tansy_ecc #(
     .clock(clk_core),
     .reset_n(rst_core_n),
     .test_mode(test_mode),
-    .reset(core_reset)
+    .reset(core_reset),
+    .reset_next(core_reset_next)
   );
 
   tansy_reset_sync csr_reset_sync (
     .clock(clk_csr),
     .reset_n(rst_csr_n),
     .test_mode(test_mode),
-    .reset(csr_reset)
+    .reset(csr_reset),
+    .reset_next()
   );
 
   // The register port keeps its own view of the core reset on clk_csr.
@@ -84,7 +87,8 @@ module tansy_ecc #(
     .clock(clk_csr),
     .reset_n(rst_core_n),
     .test_mode(test_mode),
-    .reset(csr_core_reset)
+    .reset(csr_core_reset),
+    .reset_next()
   );
 
   // Lanes
@@ -98,6 +102,7 @@ module tansy_ecc #(
   ) lane0 (
     .clk(clk_core),
     .reset(core_reset),
+    .reset_next(core_reset_next),
     .scan_en(scan_en),
     .in_valid(in0_valid),
     .in_data(in0_data),
@@ -130,6 +135,7 @@ module tansy_ecc #(
   ) lane1 (
     .clk(clk_core),
     .reset(core_reset),
+    .reset_next(core_reset_next),
     .scan_en(scan_en),
     .in_valid(in1_valid),
     .in_data(in1_data),

@@ -8,6 +8,7 @@ module tansy_lane #(
 ) (
     input          clk,
     input          reset,
+    input          reset_next,
     input          scan_en,
 
     input          in_valid,
@@ -135,6 +136,7 @@ module tansy_lane #(
     ) retry_table (
         .clk             (clk),
         .reset           (reset),
+        .reset_next      (reset_next),
         .scan_en         (scan_en),
         .write_valid     (write_valid),
         .write_addr      (write_addr),
@@ -160,8 +162,36 @@ module tansy_lane #(
         .cancel_count    (cancel_count)
     );
 
+    // allocation register
+    // The accepted handshake is registered here and reaches the slot table and the address queue one edge
+    // later, so alloc_valid only drives the tail pointer, the ready flop and this register.
+    wire        alloc_fire;
+    reg         taken;
+    reg  [7:0]  taken_slot;
+    reg  [33:0] taken_address;
+    wire        taken_clock;
+
+    tansy_clock_gate taken_gate (
+        .clock       (clk),
+        .enable      (alloc_fire),
+        .reset       (reset),
+        .scan_enable (scan_en),
+        .gated_clock (taken_clock)
+    );
+
+    always @(posedge clk) begin
+        if (reset)
+            taken <= 1'b0;
+        else
+            taken <= alloc_fire;
+    end
+
+    always @(posedge taken_clock) begin
+        taken_slot    <= alloc_slot;
+        taken_address <= alloc_addr;
+    end
+
     // slot table
-    wire       alloc_fire;
     wire       room_for_one;
     wire       room_for_two;
     wire [1:0] lookup_state;
@@ -176,12 +206,15 @@ module tansy_lane #(
         .clk          (clk),
         .reset        (reset),
         .scan_en      (scan_en),
+        .reset_next   (reset_next),
         .alloc_valid  (alloc_valid),
         .alloc_ready  (alloc_ready),
         .alloc_slot   (alloc_slot),
         .alloc_fire   (alloc_fire),
         .room_for_one (room_for_one),
         .room_for_two (room_for_two),
+        .taken        (taken),
+        .taken_slot   (taken_slot),
         .entry_slots  (entry_slots),
         .entry_held   (entry_held),
         .entry_active (entry_active),
@@ -203,9 +236,9 @@ module tansy_lane #(
         .clk          (clk),
         .reset        (reset),
         .scan_en      (scan_en),
-        .push         (alloc_fire),
-        .push_slot    (alloc_slot),
-        .push_address (alloc_addr),
+        .push         (taken),
+        .push_slot    (taken_slot),
+        .push_address (taken_address),
         .room_for_one (room_for_one),
         .room_for_two (room_for_two),
         .read         (send_retry),
@@ -337,6 +370,7 @@ module tansy_lane #(
     tansy_retire retire (
         .clk         (clk),
         .reset       (reset),
+        .reset_next  (reset_next),
         .scan_en     (scan_en),
         .head_slot   (head_slot),
         .head_ready  (head_ready),
@@ -353,8 +387,9 @@ module tansy_lane #(
     );
 
     // counters and log
-    // The counters register their events, so the merge results go to them directly and every count
-    // moves one edge after its M4 or cancel edge. The log is written at the M4 edge.
+    // The counters register their events, so the merge results go to them directly and every merge count
+    // moves one edge after its M4 edge. Cancels arrive registered and count two edges after the cancel.
+    // The log is written at the M4 edge.
     wire [31:0] log_status = {1'b1, d3_reread, merge_class, d3_severity, 2'b00,
                               d3_uncorrectable, d3_corrected, 8'd0, d3_slot};
 

@@ -3,7 +3,8 @@ module tansy_reset_sync (
   input  wire clock,
   input  wire reset_n,
   input  wire test_mode,
-  output wire reset
+  output wire reset,
+  output wire reset_next
 );
 
   reg first_stage;
@@ -28,6 +29,8 @@ module tansy_reset_sync (
     fourth_stage <= third_stage;
   end
 
+  // reset_next leads reset by one edge, so a flop cleared from it is low in exactly the reset cycles.
   assign reset = test_mode ? !reset_n : !fourth_stage;
+  assign reset_next = test_mode ? !reset_n : !third_stage;
 
 endmodule

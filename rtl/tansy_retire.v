@@ -6,6 +6,7 @@
 module tansy_retire (
     input          clk,
     input          reset,
+    input          reset_next,
     input          scan_en,
 
     input  [7:0]   head_slot,
@@ -135,8 +136,10 @@ module tansy_retire (
         .gated_clock (output_clock)
     );
 
+    // out_valid comes straight from this flop. Clearing it one edge ahead of the internal reset keeps it low
+    // in exactly the reset cycles, and clearing it on reset as well drops a word left over from before.
     always @(posedge clk) begin
-        if (reset)
+        if (reset | reset_next)
             output_valid <= 1'b0;
         else
             output_valid <= output_take | (output_valid & ~out_ready);
@@ -146,7 +149,7 @@ module tansy_retire (
         output_word <= output_next;
     end
 
-    assign out_valid = output_valid & ~reset;
+    assign out_valid = output_valid;
     assign out_slot = output_word[269:262];
     assign out_class = output_word[261:260];
     assign out_poison = output_word[259:256];

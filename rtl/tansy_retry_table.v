@@ -9,6 +9,7 @@ module tansy_retry_table #(
 ) (
     input                          clk,
     input                          reset,
+    input                          reset_next,
     input                          scan_en,
 
     input                          write_valid,
@@ -147,10 +148,11 @@ module tansy_retry_table #(
     assign waiting_below[0] = 1'b0;
     assign free_below[0] = 1'b0;
 
+    // Each priority term is its own OR tree rather than a chain, so it stays shallow at sixteen entries.
     generate
         for (e = 1; e < RETRY_DEPTH; e = e + 1) begin : order
-            assign waiting_below[e] = waiting_below[e-1] | waiting[e-1];
-            assign free_below[e] = free_below[e-1] | free[e-1];
+            assign waiting_below[e] = |waiting[e-1:0];
+            assign free_below[e] = |free[e-1:0];
         end
     endgenerate
 
@@ -294,8 +296,9 @@ module tansy_retry_table #(
         .gated_clock (request_clock)
     );
 
+    // retry_valid comes straight from this flop, cleared one edge ahead of the internal reset as well.
     always @(posedge clk) begin
-        if (reset)
+        if (reset | reset_next)
             request_valid <= 1'b0;
         else
             request_valid <= request_any | (request_valid & ~retry_ready);
@@ -313,17 +316,26 @@ module tansy_retry_table #(
         request_slot    <= selected_slot;
     end
 
-    assign retry_valid = request_valid & ~reset;
+    assign retry_valid = request_valid;
     assign retry_addr = request_address;
     assign retry_slot = request_slot;
 
-    // cancels in this cycle, for the counter
-    reg [4:0] cancel_sum;
+    // cancels of the last edge, for the counter
+    // The LOAD compare starts at the macro output, so we register the cancels before adding them up.
+    reg [RETRY_DEPTH-1:0] cancelled_last;
+    reg [4:0]             cancel_sum;
+
+    always @(posedge clk) begin
+        if (reset)
+            cancelled_last <= {RETRY_DEPTH{1'b0}};
+        else
+            cancelled_last <= cancel;
+    end
 
     always @* begin
         cancel_sum = 5'd0;
         for (k = 0; k < RETRY_DEPTH; k = k + 1) begin
-            cancel_sum = cancel_sum + {4'd0, cancel[k]};
+            cancel_sum = cancel_sum + {4'd0, cancelled_last[k]};
         end
     end
 
