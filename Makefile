@@ -91,3 +91,17 @@ early: $(FLOW_BUILD)/4_place.odb
 
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb
+
+# Verification
+# The protocol models run outside CI: they need rumur, and take about a minute.
+.PHONY: model bench test
+
+model:
+	python3 model/tansy_model.py --check
+	MODEL_BUILD=$(CURDIR)/build/model sh model/run_models.sh
+
+bench:
+	signoff run signoff/tansy_ecc.toml --only lock,design,bench,mutants --out build/signoff-bench
+
+# What CI runs on every landing
+test: bench flow early

@@ -1,5 +1,5 @@
 # Placement picture from the box list that the placement stage writes, rendered by KLayout.
-# klayout -zz -rd boxes=FILE -rd picture=FILE.png -r picture.py
+# klayout -zz -rd boxes=FILE -rd picture=FILE.png [-rd width=PIXELS] -r picture.py
 import pya
 
 colours = {
@@ -34,4 +34,5 @@ for index, (kind, colour) in enumerate(colours.items()):
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
-view.save_image(picture, 2000, 1000)
+pixels = int(globals().get("width", 2000))
+view.save_image(picture, pixels, pixels // 2)

@@ -1,0 +1,50 @@
+====
+Runs
+====
+
+Every run that decided something has a record below. Figures are at SS
+(0.63 V, 100 C) with the func constraints unless a record says otherwise.
+Placement figures come from ``estimate_parasitics -placement`` and the
+overflow from ``global_route -allow_congestion`` at the end of the placement
+stage. Cells count the synthesized netlist, macros aside. Area is the
+standard-cell area after placement, taps, ties and buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - stage reached
+     - cells
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`01_first_placement`
+     - ``a095502``, RETRY_DEPTH 8
+     - placement
+     - 32,506
+     - -123.8
+     - -34,488
+     - not run
+     - 0
+     - not run
+     - 5,848
+   * - :doc:`02_depth16_placement`
+     - ``e0e7932``, RETRY_DEPTH 16
+     - placement
+     - 39,371
+     - +37.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - 7,066
+
+.. toctree::
+   :hidden:
+
+   01_first_placement
+   02_depth16_placement
