@@ -43,9 +43,12 @@ row names the run that covers it.
      - The reread of a cancelled entry finds its slot FREE or DONE, and if
        the stray rule acts first the entry is never freed.
      - minor, a deadlock if misordered
-     - A sector that matches a CANCELLED entry is dropped and frees it, with
-       no count beyond the cancel.
-     - ``+test=snoop`` (stray and cancelled counters)
+     - A sector that matches a CANCELLED entry whose request has been
+       accepted is dropped and frees it. The cancel is counted once when it
+       happens, and the dropped reread is counted nowhere. A sector that
+       meets the entry before the acceptance is a stray, and the entry
+       waits.
+     - ``make model``, ``+test=snoop`` (stray and cancelled counters)
    * - R5
      - A write registered at the edge where an entry is allocated finds no
        address to compare in its W2 cycle, so the hazard check is a cycle
@@ -97,7 +100,8 @@ row names the run that covers it.
      - serious
      - Columns 0 and 1, and 2 and 3, are mirrored pairs sharing one channel
        (65.8 um for five columns). Lane 0's address macro and retry table sit
-       above the keep-out.
+       above the keep-out. At the synthesized 230.58 x 115.29 um die lane 0
+       has 69.17 um, 3.4 um to spare.
      - CI floorplan check, first placement's congestion map
    * - S1
      - The check matrix was left open, so the write-path encoder and the
@@ -128,6 +132,7 @@ row names the run that covers it.
        the slot in WAIT and escapes the stray check, so the slot is merged
        twice.
      - serious
-     - The I1 slot is compared with the slots in D2 and D3, and a match makes
-       the younger sector a stray.
-     - ``+test=strays``
+     - The I1 slot is compared with the slots of the sectors in D2 and D3
+       that are not strays, sectors dropped on a cancelled entry included,
+       and a match makes the younger sector a stray.
+     - ``make model``, ``+test=strays``

@@ -13,12 +13,20 @@ Scheduler rules
 
 The block's ordering of writes against retries rests on two rules.
 
-#. The scheduler issues no write to an address between issuing a read of that
-   address, a reread included, and that read's sector reaching the south pins.
-   From that cycle on, the block checks every write itself.
+#. The scheduler issues no write to an address between issuing a first read
+   of that address and that read's sector reaching the south pins. From that
+   cycle on, the block checks every write itself. A write in the same cycle as
+   the read's allocation handshake counts as issued before the read, so the
+   read must return the written data.
 #. ``rst_core_n`` is asserted only together with the reset of this channel's
    scheduler and PHY read FIFOs, so that no sector or reread issued before a
    core reset arrives after it.
+
+Rereads need no rule of the first kind. A write issued while a reread is on
+its way cancels the retry, and the slot leaves poisoned. The scheduler must
+answer every accepted retry request with exactly one sector on the same lane
+carrying its slot, as the interface requires, and that sector must not reach
+the south pins before the cycle in which the request is accepted.
 
 The core reset also ends every read that the L2 crossbar has outstanding on
 this channel, because the sectors of those reads are lost. With the core
@@ -27,9 +35,6 @@ channel, and it must do so before the scheduler allocates again. Otherwise a
 later sector could be taken as the answer to an old read. The scheduler and
 the PHY read FIFOs reset together with the core, and the block's
 ``schedN_alloc_ready`` stays low until the core is out of reset.
-
-The scheduler must also answer every accepted retry request with exactly one
-sector on the same lane carrying its slot, as the interface requires.
 
 Write-path encoder
 ==================
@@ -82,7 +87,7 @@ Pin order
 
 South and north edges are listed west to east, and west and east edges south
 to north, each bus with its lowest bit first. No pins lie along the keep-out,
-which takes the first 48.4 um (W/5 in the plan's estimate) of the south edge
+which takes the first 46.1 um (W/5 of the 230.58 um die) of the south edge
 from the west corner and of the west edge from the south corner.
 
 .. list-table::
@@ -192,6 +197,6 @@ block is built to a static IR drop limit of 3% per rail on its own. The chip
 grid's drop adds to it, so the chip's budget for this block must leave room
 for both.
 
-The southwest keep-out, a W/5 square (48.4 um in the plan's estimate), holds
+The southwest keep-out, a W/5 square (46.1 um on a side), holds
 the channel's process and thermal monitor. It is free of cells and of routing
 on M1 to M7.

@@ -263,9 +263,10 @@ from a flop and changes only as follows.
    * - falls
      - At an allocation edge H, if after taking the slot the buffer is full
        (256 slots allocated and not retired), or the next slot is held by a
-       retry entry, or the address queue held ``RETRY_DEPTH`` - 1 or more
-       allocations in the cycle before H. Also when the core's internal
-       reset asserts.
+       retry entry, or the address queue and the allocation register together
+       held ``RETRY_DEPTH`` - 1 or more allocations in the cycle before H
+       (``RETRY_DEPTH`` = 16). Also at the edge at which the core's internal
+       reset asserts, so that it is low in exactly the reset cycles.
    * - rises
      - At the edge after the one at which the last blocking condition
        clears. A full buffer opens at the edge after the head slot's R5 read.
@@ -322,7 +323,7 @@ Severity 3 with no uncorrectable word poisons all four words.
 
 A reread that is clean or corrected leaves as class 0 or 1 like a first
 attempt. An entry that frees at the same edge as the merge does not count as
-free for it.
+free for it, and it can be taken by a merge from the next edge.
 
 Retire
 ------
@@ -391,9 +392,13 @@ can cancel several entries. Writes to addresses with no pending retry have no
 effect.
 
 Every write from the cycle in which a sector is on the south pins onwards is
-checked against its retry. Writes to the address between the read's issue
-and that cycle must not happen (see *tansy-ecc integration notes*, section
-Scheduler rules).
+checked against its retry, and a write in that cycle is ordered after the
+sector. A write in the same cycle as the allocation handshake of a read of
+its address is ordered before that read. Writes to the address after that
+cycle and before the read's sector reaches the south pins must not happen (see
+*tansy-ecc integration notes*, section Scheduler rules). A write while a
+reread is on its way needs no such rule. It cancels the entry, the reread is
+dropped, and the slot leaves poisoned.
 
 Registers
 =========
@@ -451,8 +456,8 @@ registers are ignored.
    * - ``0x000``
      - ID
      - RO
-     - ``0x7A5E0108`` at depth 8
-     - ``{16'h7A5E, 8'h01, RETRY_DEPTH[7:0]}``
+     - ``0x7A5E0110``
+     - ``{16'h7A5E, 8'h01, RETRY_DEPTH[7:0]}``, with ``RETRY_DEPTH`` = 16
    * - ``0x004``
      - SCRATCH
      - RW
@@ -487,8 +492,8 @@ Lane registers
 
 Counters are 32 bits wide, wrap, and are cleared by the core reset and by
 CLEAR. They count merges at M4 and events of the retry table. For a sector
-launched at edge L, its merge counters change at L+5 and the log at L+4. A
-cancel at edge X changes the cancelled counter at X+1.
+launched at edge L, its merge counters and the stray counter change at L+5
+and the log at L+4. A cancel at edge X changes the cancelled counter at X+2.
 
 .. list-table::
    :header-rows: 1
@@ -512,7 +517,8 @@ cancel at edge X changes the cancelled counter at X+1.
        (cancelled sectors are not counted here)
    * - 4
      - cancelled
-     - cancels, each entry counted once
+     - cancels, each counted once at the cancel. The reread that is later
+       dropped is counted nowhere.
    * - 5
      - overflow
      - first attempts that needed a retry with no entry free
@@ -574,12 +580,13 @@ clock must run while the pin is low. ``clk_core`` must also run after
 before the register port's view of the core reset does (4 ``clk_csr`` edges,
 16 ns).
 
-While the core is in reset, ``schedN_alloc_ready``, ``schedN_retry_valid`` and
-``outN_valid`` are low, and ``inN_valid``, ``schedN_write_valid``,
+``schedN_alloc_ready``, ``schedN_retry_valid`` and ``outN_valid`` come
+straight from flops and are low in exactly the cycles in which the core's
+internal reset is high. In those cycles ``inN_valid``, ``schedN_write_valid``,
 ``schedN_retry_ready`` and ``outN_ready`` are ignored. Every sector, request
 and slot in flight is lost. After the release, ``schedN_alloc_slot`` starts
-again at slot 0, the counters and logs read 0, and allocation can start at
-once.
+again at slot 0, the counters and logs read 0, and ``schedN_alloc_ready`` is
+high in the first cycle, so allocation can start at once.
 
 While the register domain is in reset, ``csr_ack`` and ``csr_rdata`` are
 held at 0 and SCRATCH is cleared. An access whose ``csr_req`` is still high
@@ -622,8 +629,8 @@ REQUEST or SENT.
      - The same as LOAD.
    * - REQUEST, loaded into the request register at the cancel edge
      - Cancelled. ``schedN_retry_valid`` rises all the same and stays high
-       until accepted. The entry waits for the reread, which is dropped
-       without a count. The slot leaves poisoned and cancelled counts 1.
+       until accepted. The entry waits for the reread, which is dropped and
+       counted nowhere. The slot leaves poisoned and cancelled counts 1.
    * - SENT, not yet accepted
      - The same, and the request stays on the pins until accepted.
    * - SENT, accepted, reread not yet at I1
@@ -637,15 +644,18 @@ REQUEST or SENT.
    * - CANCELLED
      - Not compared. Nothing changes and nothing is counted.
 
-A cancel at edge X makes the slot retirable from X on. When it is the lane's
-oldest and a place is free, it is read at X+1 and the L2 takes it at X+3,
-with poison ``1111``, class 2 and the first attempt's data. As an example, a
-write in cycle L+4 against a first attempt launched at L cancels at X = L+6,
-and the sector leaves at L+9.
+A cancel at edge X makes the slot retirable from X+1 on. When it is the
+lane's oldest and a place is free, it is read at X+2, loaded into the output
+register at X+3, and the L2 takes it at X+4, with poison ``1111``, class 2 and
+the first attempt's data. As an example, a write in cycle L+4 against a first
+attempt launched at L cancels at X = L+6, and the sector leaves at L+10. A
+sector that merges DONE is retirable at its own M4 edge, so the latency of a
+clean or corrected sector stays 7 cycles.
 
 A slot that leaves poisoned by a cancel is not allocated again until its entry
 has freed. When the next slot to allocate is such a slot,
-``schedN_alloc_ready`` stays low until its reread arrives.
+``schedN_alloc_ready`` stays low until the third edge after its reread's
+launch, as in Allocate.
 
 Reread against a cancel in the same cycle
 -----------------------------------------
@@ -692,24 +702,33 @@ writes the buffer. It only makes the slot leave with poison ``1111``.
 Duplicate sector
 ----------------
 
-A second sector with the same slot one or two cycles behind a first attempt
-or a reread is a stray. From three cycles behind, the slot state already shows
-the first sector's merge, and the second sector is judged by the stray rules
-below. A sector that is dropped or is itself a stray does not make a later one
-a duplicate. For example, four copies of one slot launched in consecutive
-cycles give one merge and three strays.
+A second sector with the same slot one or two cycles behind a first attempt,
+a reread or a dropped reread is a stray. Dropped sectors count as older copies
+because their entry is already free, and without them a repeated copy of a
+dropped reread could merge into the slot's next allocation. A sector that is
+itself a stray does not make a later one a duplicate. From three cycles
+behind, the second sector is judged by the rules below, with the slot state
+as the first sector left it. Dropping a reread frees its entry, and with it
+the slot for its next allocation. A copy three or more cycles behind the
+dropped reread that comes in or after the cycle of that allocation's
+handshake is therefore taken as the new read's first attempt.
+
+For example, four copies of one slot launched in consecutive cycles give one
+merge and three strays, and a reread dropped on a cancelled entry and
+repeated one or two cycles later gives one stray and no other count.
 
 Strays
 ------
 
 A sector on the south pins is a reread when its slot's request has been
 accepted and is still open. It is dropped when its slot's request was
-cancelled and has been accepted. It is a first attempt when its slot has been
-allocated and has had no sector yet. Any other sector is a stray:
+cancelled and has been accepted, and a dropped sector changes no counter and
+is not logged. It is a first attempt when its slot has been allocated and has
+had no sector yet. Any other sector is a stray:
 
 * its slot is free or has already finished (DONE, or retired),
 * its slot waits for a reread whose request has not been accepted, cancelled
-  or not,
+  or not (a cancelled entry then keeps waiting for its reread),
 * its slot's reread is already in the pipeline,
 * it is a duplicate as above.
 

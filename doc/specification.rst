@@ -42,8 +42,8 @@ Names
      - ``func``, and ``shift`` (both clocks at 100 MHz, ``scan_en`` = 1,
        ``test_mode`` = 1)
    * - retry table depth
-     - parameter ``RETRY_DEPTH``, 8 planned, 4 to 16 allowed, fixed after the
-       first synthesis. The testbench never overrides it.
+     - parameter ``RETRY_DEPTH`` = 16, set after the first synthesis (see
+       Retry table depth). The testbench never overrides it.
 
 Ports
 =====
@@ -103,8 +103,17 @@ output is ``reset = test_mode ? !reset_n : !fourth_stage``. The internal reset
 is therefore synchronous at both edges. It asserts after the second edge
 that follows the pin falling and releases after the fourth edge that follows
 the pin rising, or the fifth if the rise lands close to an edge. Every
-synchronous reset and every clock gate's reset term takes this output. There
-are three instances:
+synchronous reset and every clock gate's reset term takes this output.
+
+A second output, ``reset_next = test_mode ? !reset_n : !third_stage``, is the
+same signal one edge earlier. The core instance passes it to both lanes, and
+the flops that drive ``schedN_alloc_ready``, ``schedN_retry_valid`` and
+``outN_valid`` are cleared from it. These three pins therefore come straight
+from flops with no reset gate after them, and they are low in exactly the
+cycles in which the internal reset is high. In ``test_mode`` both outputs
+follow the pin, so the valids fall one edge after it.
+
+There are three instances:
 
 .. list-table::
    :header-rows: 1
@@ -146,7 +155,7 @@ one domain alone does the following.
        register and skid entries, counters and logs all return to their reset
        state. The lanes ignore ``inN_valid`` and ``schedN_write_valid``,
        and hold ``schedN_alloc_ready``, ``schedN_retry_valid`` and
-       ``outN_valid`` low.
+       ``outN_valid`` low in every cycle of the internal reset.
        Every sector and reread in flight is lost, which the integration rule
        on resets makes safe.
      - Keeps running. ID, SCRATCH and STATUS answer as usual. Core registers
@@ -195,7 +204,8 @@ south pins at edge 0, and each stage registers its result at the edge given.
    * - R5
      - 5
      - head slot read, sampled by the buffer macros one edge after the slot's
-       own write at edge 4. The slot becomes FREE and the head moves on.
+       own write at edge 4. The read is issued from the head flags registered
+       at edge 4. The slot becomes FREE and the head moves on.
    * - R6
      - 6
      - row select into the output register at the north pins
@@ -209,7 +219,10 @@ lightly, because the L2's return timing sets the latency.
 
 The write snoop has its own two stages on the west side. A write is
 registered at the west pins (W1) and compared with the retry entries in the
-next cycle (W2), which is the one-cycle hazard check of the targets.
+next cycle (W2), which is the one-cycle hazard check of the targets. An
+allocate handshake is also registered at the west pins, in the allocation
+register, and is applied to the slot table and the address queue one edge
+later (see Slots and the completion buffer).
 
 Retire side
 -----------
@@ -221,6 +234,16 @@ issued only when the output register, the skid entries and the read in flight
 leave a place free. Reads then run at full rate while ``outN_ready`` is high
 and stop without loss when it falls, and ``outN_ready`` never reaches the
 macro read path.
+
+Whether the head can retire, and whether it retires with poison-all, is
+worked out a cycle ahead for the slot that will be the head after the next
+edge, and registered in two flags at that edge. A merge of that slot at the
+same edge is forwarded into the flags, so a merged head is still read at R5
+and keeps the latency of 7 cycles. A cancel at the same edge is not
+forwarded, so a cancelled head is read one cycle later than a merged one. The read decision is the flag and the
+place count, both taken from flops, which keeps the head lookup off the
+macros' read enables. The poison flag travels with the read, because the
+slot is already FREE at R6.
 
 SEC-DED code
 ============
@@ -456,14 +479,23 @@ at address ``s[6:0]`` in all five columns. Column ``c`` holds bits 64c to
 
 Every slot has a state (FREE, WAIT, RETRY or DONE), and a cancelled slot is
 read as DONE with poison-all. The allocate handshake on the west edge takes
-the slot at the tail pointer, marks it WAIT and queues its address for the
-address store. ``schedN_alloc_slot`` is the tail slot. ``schedN_alloc_ready``
-comes from a flop gated by the core reset. It allows an allocation only when
-the buffer is not full, no retry entry holds the tail slot and the address
-write queue has room. The flop looks one slot ahead at each allocation, and a
-slot, entry or queue place freed at an edge is seen one edge later. Slots
-retire in order from the head pointer. A retirable head slot is read at R5 and
-becomes FREE at that edge.
+the slot at the tail pointer, and the tail moves on at the handshake edge.
+The slot and its address are held in the allocation register, and at the next
+edge the slot is marked WAIT and the address enters the queue for the address
+store. The D2 lookup compares the I1 slot with the allocation register, so a
+sector that reaches I1 in the cycle after the handshake already sees its slot
+as WAIT. From the west pins, ``schedN_alloc_valid`` then reaches only the
+tail pointer, the ready flop and the allocation register.
+
+``schedN_alloc_slot`` is the tail slot. ``schedN_alloc_ready`` is a plain flop
+cleared from ``reset_next``. It allows an allocation only when the buffer is
+not full, no retry entry holds the tail slot and the address queue has room.
+Because allocation is in order, every slot outside the allocated run from
+head to tail is FREE, so the full flag tells whether the tail slot is free.
+The flop looks one slot ahead at each allocation, and a slot, entry or queue
+place freed at an edge is seen one edge later. Slots retire in order from the
+head pointer. A retirable head slot is read at R5 and becomes FREE at that
+edge.
 
 A sector in I1 is sorted by its slot in its I1 cycle, and the result is
 registered at D2. The first rule that matches applies:
@@ -478,28 +510,43 @@ registered at D2. The first rule that matches applies:
      - a reread, and the entry becomes RETURNED at the end of the I1 cycle
    * - matches a CANCELLED entry whose request has been accepted
      - dropped, and the entry becomes FREE at the end of the I1 cycle
-   * - WAIT, held by no retry entry, and not equal to the slot of a first
-       attempt or reread in D2 or D3
+   * - WAIT, held by no retry entry, and not a duplicate
      - a first attempt
    * - anything else
      - a stray
 
+A sector is a duplicate when its slot equals that of a sector in D2 or D3
+that is a first attempt, a reread or dropped. Sectors dropped on a cancelled
+entry count as older copies, because their entry is already FREE. Without
+them, a repeated copy of a dropped reread could merge into the slot's next
+allocation with the old address's data, which the pipeline model found (see
+Protocol models). The check decides only between a first attempt and a stray.
+While an older copy is in D2 or D3, no entry can hold its slot in SENT or
+CANCELLED, so the reread and drop rules never meet a duplicate.
+
 Anything else covers a slot that is FREE or DONE, a slot in RETRY whose entry
 is in LOAD, REQUEST, SENT without acceptance or RETURNED, a CANCELLED entry
-whose request is still on the port, and a duplicate in D2 or D3. A stray
-writes nothing, changes no state and increments the stray counter. A dropped
-sector is counted nowhere, because its cancel was counted when it happened.
+whose request has not been accepted, and a duplicate. A stray writes nothing,
+changes no state and increments the stray counter.
+
+The cancelled counter counts a cancel once, at the cancel itself. The reread
+that is later dropped on the CANCELLED entry is counted nowhere, neither as
+cancelled nor as a stray, and it is not logged.
 
 A CANCELLED entry drops a sector only once its request has been accepted. A
-sector that arrives while the request is still on the port can only be a
-stray under the scheduler's rules, and freeing the entry then would let the
+sector with its slot that arrives while the request is still on the port is a
+stray, and the entry keeps waiting for its reread. Under the scheduler's rules
+such a sector can only be a stray, and freeing the entry then would let the
 request leave for a slot that could be allocated again (design review case
 R3).
 
 The duplicate rule covers a second sector one or two cycles behind the first.
 From three cycles behind, the first sector's M4 update is already seen in the
 slot state. For one slot launched at edges L, L+1, L+2 and L+3, only the first
-is merged, and the other three are strays.
+is merged, and the other three are strays. A dropped reread makes no M4
+update, and its slot can be allocated again in the third cycle after its
+launch, so a later copy can meet the new allocation (see *tansy-ecc
+interface*, section Duplicate sector).
 
 Retry table, address store and write snoop
 ==========================================
@@ -539,6 +586,18 @@ address and a state (FREE, LOAD, REQUEST, SENT, RETURNED or CANCELLED).
 
 A slot is never allocated again while any entry holds it.
 
+Retry table depth
+-----------------
+
+``RETRY_DEPTH`` was planned at 8, with 4 to 16 accepted, and was left to the
+first synthesis. A lane holds full rate while no more retries are pending
+than the table has entries, so a deeper table carries longer error bursts
+without overflow. The first synthesis of the whole block gave 32,528 cells at
+depth 8 and 39,393 at depth 16 (22 of them macros), both under the planned
+48,000. We set 16, the deepest allowed and the nearer of the two to the
+planned size. The runs record keeps both syntheses. At depth 16 the ID
+register reads ``0x7A5E0110``, and the address queue also has 16 places.
+
 Address store
 -------------
 
@@ -546,9 +605,17 @@ The slot's address is kept in the lane's ``fakeram7_256x34``, a single-port
 macro. Reads for new entries have priority. Each allocation write
 (slot and address) waits in a queue of ``RETRY_DEPTH`` places and is written
 in a cycle with no read, and ``schedN_alloc_ready`` needs room in that queue.
-A read of a slot whose write is still queued takes the address from the queue.
-Each retry costs the port one cycle and each reread frees one, so the queue
-fills only when more than ``RETRY_DEPTH`` retries are outstanding.
+The allocation register counts as a queue place for that check. One edge
+after the handshake the write enters the queue, or goes straight to the macro
+when nothing is queued and no read is due, so the macro is written at the
+same edges as if the push had been made at the handshake.
+
+A read of a slot whose write is still queued takes the address from the
+queue. The allocation register itself need not be searched. The macro
+samples the read of a slot three edges after its handshake at the earliest,
+and the write leaves the register one edge after the handshake. Each retry
+costs the port one cycle and each reread frees one, so the queue fills only
+when more than ``RETRY_DEPTH`` retries are outstanding.
 
 Write snoop
 -----------
@@ -636,7 +703,11 @@ keep-out of side 0.4H, the area is
 
   (2H - 4.32)(H - 4.32) - (0.4H - 2.16)\ :sup:`2` = (cells + macros) / 0.52
 
-and H is rounded to whole rows of 0.27 um.
+and H is rounded to whole rows of 0.27 um. The floorplan script solves this
+equation from the synthesized netlist. The plan started from an estimate of
+about 48,000 cells. The figures below come from the first synthesis at
+``RETRY_DEPTH`` = 16 (39,393 cells, 22 of them macros), which the runs record
+keeps, and the flow's floorplan report gives the same die.
 
 .. list-table::
    :header-rows: 1
@@ -644,25 +715,24 @@ and H is rounded to whole rows of 0.27 um.
 
    * - item
      - value
-   * - standard cells (plan estimate)
-     - 48,000 x 0.145 um\ :sup:`2` = 6,960 um\ :sup:`2`
+   * - standard cells, first synthesis
+     - 39,371 cells, 5,704.3 um\ :sup:`2` (0.145 um\ :sup:`2` a cell)
    * - ``fakeregfile_128x64``, 8.36 x 33.6 um
      - 20 x 280.9 = 5,618 um\ :sup:`2`
    * - ``fakeram7_256x34``, 8.93 x 42.0 um
      - 2 x 375.1 = 750 um\ :sup:`2`
    * - area needed at 52%
-     - (6,960 + 6,368) / 0.52 = 25,630 um\ :sup:`2`
+     - (5,704 + 6,368) / 0.52 = 23,216 um\ :sup:`2`
    * - die
-     - H = 121.08, rounded to 448 rows, so 241.92 x 120.96 um
+     - H = 115.39, rounded to 427 rows, so 230.58 x 115.29 um
    * - keep-out
-     - W/5 = 48.38 um square
+     - W/5 = 46.12 um square
    * - core less keep-out
-     - 237.60 x 116.64 - 46.22\ :sup:`2` = 25,577 um\ :sup:`2`, 52.1%
+     - 226.26 x 110.97 - 43.96\ :sup:`2` = 23,176 um\ :sup:`2`, 52.09%
 
-The cells take 36% of the core area left for them (19,210 um\ :sup:`2`),
-which leaves room for the wide XOR trees. The cell count and the die are the
-plan's estimate. The floorplan script solves the same equation from the
-synthesized netlist, and the synthesized figures are kept in the runs record.
+The cells take 34% of the core area left for them (16,808 um\ :sup:`2`),
+which leaves room for the wide XOR trees. At this synthesis 13.0% of the
+cells are SLVT.
 
 The keep-out is a W/5 square in the southwest corner, which holds the
 channel's process and thermal monitor. It is blocked for placement and for
@@ -677,13 +747,14 @@ buffer macros form five columns of two (row 0 south, row 1 north) in a middle
 band. Column ``c`` sits over the south pins of word ``c``, so the path from the
 decoders to the macros runs straight north.
 
-Lane 0 has 120.96 - 48.38 = 72.58 um east of the keep-out. Five columns of
-8.36 um, each with its own 8 um channel, would take 5 x 16.36 = 81.8 um, and
-90.7 um with the address macro. Columns placed over the keep-out would end
-120.96 - 48.38 - 67.2 = 5.4 um from the north edge, too little for the output
-registers and skid entries of 270 bits each. We therefore mirror columns 0 and
-1, and 2 and 3, in pairs (MY and R0) whose pins face one 8 um channel between
-them. Column 4 stays R0 and has its own channel to the west.
+Lane 0 has 115.29 - 46.12 = 69.17 um between the keep-out and the centre
+line. Five columns of 8.36 um, each with its own 8 um channel, would take
+5 x 16.36 = 81.8 um, and 90.7 um with the address macro. Columns placed over
+the keep-out would end 115.29 - 46.12 - 67.2 = 2.0 um from the north edge,
+too little for the output registers and skid entries of 270 bits each. We
+therefore mirror columns 0 and 1, and 2 and 3, in pairs (MY and R0) whose pins
+face one 8 um channel between them. Column 4 stays R0 and has its own channel
+to the west.
 
 .. list-table::
    :header-rows: 1
@@ -698,22 +769,59 @@ them. Column 4 stays R0 and has its own channel to the west.
    * - channel and column 4
      - 16.36 um
    * - five columns, three channels
-     - 65.8 um, 6.8 um under the 72.58 um
+     - 65.8 um, 3.4 um under the 69.17 um
    * - two rows deep
      - 2 x 33.6 = 67.2 um
 
 The channels hold pin access, write drivers and the read select. The columns
 are centred in the space east of the keep-out. The stack of 67.2 um is centred
-in the height, which leaves (120.96 - 67.2) / 2 = 26.9 um below for the
-ingress registers and decoders (I1 to D3) and 26.9 um above for the retire
+in the height, which leaves (115.29 - 67.2) / 2 = 24.0 um below for the
+ingress registers and decoders (I1 to D3) and 24.0 um above for the retire
 logic and the output registers (R5, R6).
 
 Lane 0's ``fakeram7_256x34`` and its retry table sit above the keep-out by
-the ``sched0_`` pins. Lane 1's ``fakeram7_256x34`` sits one channel east of
-the centre line, and lane 1's columns are centred in the 101.9 um between
-that macro's channel and the east core edge. The register port sits in the
-space east of lane 1's columns, by its pins. If a smaller netlist makes lane 0
-too narrow, the script narrows the channels, and below 4 um it stops.
+the ``sched0_`` pins, one channel in from the west core edge. Lane 1's
+``fakeram7_256x34`` sits one channel east of the centre line with its top
+level with the top of row 1, and lane 1's columns are centred in the 96.2 um
+between that macro's east side and the east core edge. The register port sits
+in the space east of lane 1's columns, by its pins. If a smaller netlist makes
+lane 0 too narrow, the script narrows the channels, and below 4 um it stops.
+
+The macros are placed at these lower-left corners (um). Row 0 of the buffer
+is at y = 24.048 and row 1 at y = 57.648 in both lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - macro
+     - lane 0
+     - lane 1
+     - orientation
+   * - column 0
+     - x = 47.803
+     - x = 147.420
+     - MY
+   * - column 1
+     - x = 64.163
+     - x = 163.780
+     - R0
+   * - column 2
+     - x = 72.523
+     - x = 172.140
+     - MY
+   * - column 3
+     - x = 88.883
+     - x = 188.500
+     - R0
+   * - column 4
+     - x = 105.243
+     - x = 204.860
+     - R0
+   * - ``fakeram7_256x34``
+     - (10.160, 48.288)
+     - (123.290, 49.248)
+     - R0
 
 Pins
 ----
@@ -745,11 +853,11 @@ column 4.
      - ``sched0_`` in the lower half above the keep-out, ``sched1_`` in the
        upper half
      - 246
-     - 123 pins in 34.1 um, 0.28 um (5.8 tracks)
+     - 123 pins in 32.4 um, 0.26 um (5.5 tracks)
    * - east
      - ``csr_``, clock, reset and test pins
      - 99
-     - 1.1 um
+     - 1.0 um
 
 The order of bits along each edge is given in *tansy-ecc integration notes*.
 Lane 1's west signals cross lane 0 on M6 and M7 over the macros. More than 500
@@ -816,17 +924,17 @@ Ports are driven by ``BUFx2_ASAP7_75t_R`` and loaded with 4 fF.
    * - west inputs
      - arrive 375 ps after the edge
      - 941 - 375 - 28 = 538 ps
-     - W1 and the allocate register sit by the west pins
+     - W1 and the allocation register sit by the west pins
    * - west outputs
      - due 425 ps before the edge
      - 941 - 425 - 28 = 488 ps
-     - driven from flops. ``alloc_ready`` and ``retry_valid`` pass one gate
-       with the core reset, so the reset net's arrival counts here.
+     - driven straight from flops, ``alloc_ready`` and ``retry_valid``
+       included, so the reset net reaches only flop inputs
    * - north outputs
      - due 515 ps before the edge
      - 941 - 515 - 28 = 398 ps
-     - output register sits at the north edge, ``outN_valid`` gated with the
-       core reset like the west outputs
+     - output register sits at the north edge, and ``outN_valid`` is a
+       plain flop like the west outputs
    * - ``outN_ready``
      - arrives 515 ps after the edge
      - 941 - 515 - 28 = 398 ps
@@ -860,16 +968,19 @@ Every register group with a load enable sits behind ``tansy_clock_gate``,
 which wraps ``ICGx1_ASAP7_75t_L`` with ``ENA = enable | reset`` and
 ``SE = scan_en``. This covers pipeline stages on their valid, retry entries,
 slot-table groups, counters, log, register port registers, output registers
-and skid entries. The reset term lets the synchronous resets reach the gated
-flops, since no load enable is high during reset.
+and skid entries, 185 gates at the first synthesis. The reset term lets the
+synchronous resets reach the gated flops, since no load enable is high during
+reset.
 
 In ``shift`` mode ``test_mode`` routes each raw reset pin around its
 synchronizer, so that the resets are controllable, and ``scan_en`` opens every
 clock gate. Flops are swapped to scan flops (``SDFHx*``) and stitched into
 eight chains after placement, with lengths within 5% of each other. A lockup
 latch sits where a chain passes from ``clk_csr`` flops to ``clk_core`` flops,
-and no chain ends on a synchronizer's first stage. The chain lengths follow
-from the synthesized flop count and are kept in the runs record.
+and no chain ends on a synchronizer's first stage. Of the 8,872 flops of the
+first synthesis, the first placement swaps 8,866 to scan flops, about 1,108 a
+chain. The six left out are the asynchronous stages of the three reset
+synchronizers. The chain lengths are kept in the runs record.
 
 Verification
 ============
@@ -882,8 +993,177 @@ traffic and prints ``FIGURE sectors_per_cycle`` (sectors leaving the north
 pins of both lanes per core cycle, 2.0 at full rate) and ``FIGURE
 latency_cycles`` (worst latency of a lane's oldest sector, counted as above).
 
-The retry and write-ordering rules are model-checked in Murphi by ``make
-model``, once as messages between scheduler, PHY and block, and once as the
-lane's pipeline cycle by cycle with its tables. A short four-state simulation
-checks that no control output is unknown after reset, and a scan shift
-simulation runs through every chain.
+A short four-state simulation checks that no control output is unknown after
+reset, and a scan shift simulation runs through every chain.
+
+Protocol models
+---------------
+
+The retry and write-ordering rules were model-checked in Murphi before the
+retry RTL was written. ``make model`` runs both models with rumur (C compiled
+with ``-O2 -mcx16``) and the reference model's own check. It runs outside CI
+and takes under a minute. It fails when rumur or the compiler is missing, when
+a model reports an error or leaves a cover unreached, and when a model runs
+past five minutes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 14 14 28
+
+   * - model
+     - what it holds
+     - size
+     - result
+     - left out
+   * - ``messages.m``
+     - the scheduler, the PHY read path and one lane, one message at a time.
+       A sector that the lane does not expect is an error.
+     - 3 slots, 2 entries, 2 addresses
+     - 147,366 states, 2 s
+     - pipeline timing (LOAD is folded into REQUEST), corrected sectors,
+       counters and log, north backpressure, strays and repeated sectors
+   * - ``pipeline.m``
+     - one lane cycle by cycle: I1, D2, D3, the M4 merge, slot states, retry
+       entries, the retry output register, W1, W2 and the write history. The
+       PHY may repeat the sector it launched one or two cycles earlier.
+     - 2 slots, 2 entries, 2 addresses
+     - 187,996 states, about 30 s
+     - a third slot (so overflow is checked only in ``messages.m``), the
+       address queue (read as if every write had landed, which the bypass
+       gives), R5, R6 and the skid entries (a DONE head retires in the next
+       cycle), counters and log, corrected sectors
+
+A pipeline run with three slots took 560 s without the liveness pass
+(14.1 million states), past the five-minute limit, so the model was cut to two
+slots. Corrected sectors take the same path as clean ones, and data is tracked
+only as the allocation it belongs to and whether a write has overtaken it.
+
+Both models check ownership (no slot is allocated while a read, an accepted
+retry, a request on the port or a sector in the pipeline is outstanding for
+it, and a slot has at most one entry), data (a clean sector carries its own
+allocation's data, not data written after its first sector reached the south
+pins), order (sectors retire in allocation order), unexpected events (a
+genuine sector taken as a stray, a merge into a slot that is not in WAIT or
+RETRY, a second accepted retry for a slot) and deadlock. The liveness
+property is that from every reachable state the lane can drain, so that no
+slot, entry or read is left outstanding. Covers make each design review case
+a reachable situation, and a cover that is never reached fails the run.
+Copies of the models with one of the fixes for design review cases R2, R3, R4
+and R5, or the duplicate rule, taken out fail with the counterexamples listed
+under Test plan, and the models as kept pass.
+
+Writing the models settled these rules, which the RTL follows:
+
+* The duplicate check compares the I1 slot with every sector in D2 or D3 that
+  is not a stray, dropped sectors included (see Slots and the completion
+  buffer). The pipeline model found that without the dropped sectors a
+  repeated reread merges into the slot's next allocation. The models take the
+  check before the other I1 rules. In the design as built the order makes no
+  difference, and the RTL applies it to the first-attempt rule only.
+* The scheduler's rule against writes between a read's issue and its sector
+  reaching the south pins is needed for first reads only. A write while a
+  reread is on its way is caught by the compare of SENT entries, and the
+  slot leaves poisoned.
+* A write on the west pins in the same cycle as the allocation of its address
+  is ordered before that read. A write in the cycle in which a sector is on
+  the south pins is ordered after it, and a reread's data are those sampled at
+  the south pins.
+* An entry is in LOAD for exactly one cycle and in REQUEST for at least one.
+  The retry output register loads when it is empty or is accepted in the same
+  cycle, from the lowest-index entry in REQUEST, so for a first attempt
+  launched at edge 0 ``retry_valid`` rises at edge 6 at the earliest.
+* M4 takes the lowest entry that is FREE at the start of its cycle. An entry
+  freed at an edge (a cancel in LOAD or REQUEST, a dropped reread or a reread
+  merge) can be taken again from the next edge.
+* An I1 match with an accepted SENT entry wins over a W2 cancel in the same
+  cycle. An entry accepted and cancelled in the same cycle becomes CANCELLED
+  and keeps its acceptance.
+* The models free a CANCELLED entry on any I1 match. The RTL frees it only
+  once its request has been accepted and treats an earlier sector as a stray.
+  A correct scheduler sends no sector for the slot before the acceptance, so
+  the two agree on every trace the models produce.
+* The M4 merge acts on the kind decided at I1 and does not read the slot state
+  again. The models assert that the slot is in WAIT for a first attempt and in
+  RETRY for a reread at M4.
+* A slot is FREE from its R5 read, so poison-all is carried with the read
+  rather than looked up again at R6. The models do not hold R5 and R6.
+* In a correct environment no genuine sector is ever a stray. Strays come
+  only from PHY faults.
+
+Test plan
+---------
+
+Each counterexample of the models is a directed testbench case. Cycles are
+counted from the launch of the sector named at cycle 0, A is the slot's
+address, and writes go to A.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 28 12
+
+   * - counterexample
+     - case
+     - expected
+     - run
+   * - R2, slot retires twice
+     - Slot 1's first attempt is uncorrectable and its request is accepted.
+       The reread is launched in cycle 0, with a write in each of cycles -1
+       to 4 in separate runs.
+     - Write in cycle -1: the reread is dropped, slot 1 leaves with poison
+       ``1111`` and class 2, cancelled 1, stray 0. Writes in cycles 0 to 4:
+       slot 1 leaves once with the reread's data and class, no cancel.
+     - ``snoop``
+   * - R2, entry stuck
+     - As above, with allocation running until the tail comes round to slot
+       1.
+     - ``schedN_alloc_ready`` rises again when the tail reaches slot 1, in
+       every run.
+     - ``snoop``
+   * - R3, entry freed while its request is on the port
+     - Slot 1's first attempt is uncorrectable, launched in cycle 0 with the
+       retry output register empty, and a write in cycle 4 meets the entry at
+       the edge its request is loaded.
+     - ``schedN_retry_valid`` rises and stays high until accepted, and the
+       reread is dropped. With the tail at slot 1, ``schedN_alloc_ready``
+       stays low until the third edge after the reread's launch. Cancelled 1,
+       stray 0.
+     - ``snoop``
+   * - R5, writes before the entry exists
+     - Slot 1's first attempt is uncorrectable, launched in cycle 0, with a
+       write in each of cycles 0 to 5 in separate runs.
+     - Cycles 0 to 3: the LOAD entry is cancelled (from the write history,
+       or against the address macro's output for cycle 3) and
+       ``schedN_retry_valid`` never rises for it. Cycles 4 and 5: the request
+       stays until accepted and the reread is dropped. Every run: slot 1
+       leaves with ``1111``, class 2, retried 1, cancelled 1.
+     - ``snoop``
+   * - R4, stray rule first
+     - Slot 1's entry is cancelled at its load edge, slot 1 retires, the
+       request is accepted, and the reread arrives while slot 1 is FREE.
+     - The reread is dropped and frees the entry, stray 0, cancelled 1, and
+       allocation continues past slot 1.
+     - ``snoop``
+   * - accepted request not compared
+     - Slot 1's request is accepted, a write is issued, and then the reread
+       is launched.
+     - The accepted request is cancelled, the reread is dropped, and slot 1
+       leaves with ``1111``, class 2.
+     - ``snoop``
+   * - duplicate merged
+     - Slot 0's first attempt is launched in cycle 0 and repeated in cycle 1,
+       and in another run in cycle 2.
+     - The copy is a stray (stray 1), and slot 0 leaves once.
+     - ``strays``
+   * - repeat of a dropped reread
+     - Slot 1's entry is cancelled at its load edge, slot 1 retires, the
+       request is accepted with the tail at slot 1, and the reread is
+       launched in cycle 0 and dropped. The scheduler allocates slot 1 again
+       as soon as ``schedN_alloc_ready`` allows, and the PHY repeats the
+       reread in cycle 1, and in another run in cycle 2.
+     - The copy is a stray (stray 1), and slot 1 leaves with its new read's
+       data.
+     - ``strays``
+
+Both R2 counterexamples have the mechanism of design review case R2, where
+the write comes in cycle 2 and the cancel would land at the reread's M4 edge.
+That write is among the runs of the first row.

@@ -17,7 +17,7 @@ POISONED = 2
 RESERVED = 3
 
 SLOTS = 256
-RETRY_DEPTH = 8
+RETRY_DEPTH = 16
 
 
 def weight(value):
