@@ -41,14 +41,21 @@ SYNTH_SETTINGS := $(ASAP7_USE_VT) $(CORNER) $(SYNTH_ARGS) $(ABC_AREA) [$(ADDER_M
 FLOORPLAN_SETTINGS := $(OUTLINE_ASPECT) $(CORE_UTILIZATION) $(CORE_MARGIN) $(KEEPOUT_FRACTION) $(KEEPOUT_LAYERS) \
 	$(MACRO_CHANNEL) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
 PLACE_SETTINGS := $(PLACE_DENSITY) $(DONT_USE_CELLS) $(NUM_CORES)
+BACKEND_SETTINGS := $(DONT_USE_CELLS) $(NUM_CORES) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER)
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+FINAL := $(FLOW_BUILD)/final
 
-.PHONY: flow synth floorplan pdn place floorplan-check early clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts route final gds floorplan-check early clean-flow FORCE
 
 flow: place floorplan-check
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
+cts: $(FLOW_BUILD)/5_cts.odb
+route: $(FLOW_BUILD)/6_route.odb
+final: $(FLOW_BUILD)/final/tansy_ecc.odb
+gds: $(FLOW_BUILD)/final/tansy_ecc.gds
 
 # Synthesis (ORFS)
 $(STAMPS)/1_synth.sha: FORCE
@@ -75,11 +82,46 @@ $(FLOW_BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
 	$(call timed,3_pdn,INPUT_DB=$(FLOW_BUILD)/2_floorplan.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/pdn.tcl)
 
 $(STAMPS)/4_place.sha: $(FLOW_BUILD)/3_pdn.odb FORCE
-	$(call hash_stamp,$< flow/scripts/place.tcl flow/scripts/libraries.tcl flow/scripts/picture.py $(SDC_FILE),$(PLACE_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/libraries.tcl flow/scripts/picture.py $(SDC_FILE),$(PLACE_SETTINGS))
 
 $(FLOW_BUILD)/4_place.odb: $(STAMPS)/4_place.sha
 	$(call timed,4_place,INPUT_DB=$(FLOW_BUILD)/3_pdn.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/place.tcl)
 	klayout -zz -rd boxes=$(FLOW_REPORTS)/4_place_boxes.txt -rd picture=$(FLOW_REPORTS)/4_place.png -r flow/scripts/picture.py
+
+# Clock tree, routing and final views (own stages)
+$(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
+	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+
+$(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
+	$(call timed,5_cts,INPUT_DB=$(FLOW_BUILD)/4_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl)
+
+$(STAMPS)/6_route.sha: $(FLOW_BUILD)/5_cts.odb FORCE
+	$(call hash_stamp,$< flow/scripts/route.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+
+$(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
+	$(call timed,6_route,INPUT_DB=$(FLOW_BUILD)/5_cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/route.tcl)
+
+$(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_route.odb FORCE
+	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/corners.tcl $(SDC_FILE),)
+
+$(FINAL)/tansy_ecc.odb: $(STAMPS)/6_final.sha
+	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
+	  $(OPENROAD) flow/scripts/final.tcl)
+	cp $(FLOW_BUILD)/6_final.odb $@
+
+# KLayout finds the LEFs relative to the DEF's folder, and a DEF read against the wrong folder loses its
+# signal vias with only a warning, so the layer file is made for final/ and the log is checked.
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+GDS_CELLS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FINAL)/tansy_ecc.gds: $(FINAL)/tansy_ecc.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(FINAL)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(FINAL)
+	$(call timed,6_gds,klayout -zz -rd design_name=tansy_ecc -rd in_def=$(FINAL)/tansy_ecc.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
+	@if grep -i -E 'warn.*(lef|via)|not found|cannot' $(LOGS)/6_gds.log; then rm $@; exit 1; fi
 
 # Floorplan targets on the placed database
 floorplan-check: $(FLOW_BUILD)/4_place.odb
@@ -104,4 +146,22 @@ bench:
 	signoff run signoff/tansy_ecc.toml --only lock,design,bench,mutants --out build/signoff-bench
 
 # What CI runs on every landing
-test: bench flow early
+test: bench flow early check-reset
+
+# Own checks of what the sign-off command doesn't judge
+.PHONY: check-reset check-scan check-targets check-selftest
+
+check-reset:
+	tests/reset_x.sh
+
+check-scan:
+	tests/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.tsv
+
+check-targets:
+	tests/targets.sh $(FLOW_BUILD)
+
+# Each own check once on a bad input, to show that it can fail
+check-selftest:
+	tests/reset_x.sh --self-test
+	tests/scan_shift.sh --self-test $(FLOW_BUILD)/6_final.v
+	tests/targets.sh --self-test
