@@ -1,9 +1,9 @@
 // Address of every allocated slot of one lane, in a single-port 256x34 macro.
-// Reads for new retry entries have the port, so each allocation waits in a queue as deep as the retry
-// table and is written whenever no read is due. An allocation comes from the lane's allocation register
-// one edge after its handshake, counts as queued from then on, and goes straight to the macro when nothing
-// is queued ahead of it. A read of a slot whose write is still queued takes the address from the queue
-// instead, and either source is presented in the cycle after the read.
+// Reads for new retry entries have the port, so each allocation waits in a queue three places deeper than
+// the retry table and is written whenever no read is due. An allocation comes from the lane's allocation
+// register one edge after its handshake, counts as queued from then on, and goes straight to the macro when
+// nothing is queued ahead of it. A read of a slot whose write is still queued takes the address from the
+// queue instead, and either source is presented in the cycle after the read.
 module tansy_address_store #(
     parameter RETRY_DEPTH = 8
 ) (
@@ -22,15 +22,20 @@ module tansy_address_store #(
     output [33:0]  read_address
 );
 
+    // After RETRY_DEPTH reads in a row at full allocation rate the queue holds RETRY_DEPTH writes and the
+    // allocation register one more. The ready flop must still leave room for the next two allocations, which
+    // it lets in before it can see a read, so three places more keep alloc_ready high in that case.
+    localparam QUEUE_DEPTH = RETRY_DEPTH + 3;
+
     genvar e;
 
     // write queue
-    reg  [RETRY_DEPTH-1:0]    write_pointer;
-    reg  [RETRY_DEPTH-1:0]    read_pointer;
+    reg  [QUEUE_DEPTH-1:0]    write_pointer;
+    reg  [QUEUE_DEPTH-1:0]    read_pointer;
     reg  [4:0]                count;
-    wire [RETRY_DEPTH-1:0]    bypass_hit;
-    wire [8*RETRY_DEPTH-1:0]  queue_slots;
-    wire [34*RETRY_DEPTH-1:0] queue_addresses;
+    wire [QUEUE_DEPTH-1:0]    bypass_hit;
+    wire [8*QUEUE_DEPTH-1:0]  queue_slots;
+    wire [34*QUEUE_DEPTH-1:0] queue_addresses;
 
     wire queued = count != 5'd0;
     wire pop = ~read & (queued | push);
@@ -39,8 +44,8 @@ module tansy_address_store #(
 
     wire [31:0] occupied = {27'd0, count} + {31'd0, push};
 
-    assign room_for_one = occupied < RETRY_DEPTH;
-    assign room_for_two = occupied < RETRY_DEPTH - 1;
+    assign room_for_one = occupied < QUEUE_DEPTH;
+    assign room_for_two = occupied < QUEUE_DEPTH - 1;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -73,20 +78,20 @@ module tansy_address_store #(
 
     always @(posedge write_pointer_clock) begin
         if (reset)
-            write_pointer <= {{(RETRY_DEPTH-1){1'b0}}, 1'b1};
+            write_pointer <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
         else
-            write_pointer <= {write_pointer[RETRY_DEPTH-2:0], write_pointer[RETRY_DEPTH-1]};
+            write_pointer <= {write_pointer[QUEUE_DEPTH-2:0], write_pointer[QUEUE_DEPTH-1]};
     end
 
     always @(posedge read_pointer_clock) begin
         if (reset)
-            read_pointer <= {{(RETRY_DEPTH-1){1'b0}}, 1'b1};
+            read_pointer <= {{(QUEUE_DEPTH-1){1'b0}}, 1'b1};
         else
-            read_pointer <= {read_pointer[RETRY_DEPTH-2:0], read_pointer[RETRY_DEPTH-1]};
+            read_pointer <= {read_pointer[QUEUE_DEPTH-2:0], read_pointer[QUEUE_DEPTH-1]};
     end
 
     generate
-        for (e = 0; e < RETRY_DEPTH; e = e + 1) begin : entry
+        for (e = 0; e < QUEUE_DEPTH; e = e + 1) begin : entry
             reg         waiting;
             reg  [7:0]  slot;
             reg  [33:0] address;
@@ -132,7 +137,7 @@ module tansy_address_store #(
         head_slot = 8'd0;
         head_address = 34'd0;
         hit_address = 34'd0;
-        for (i = 0; i < RETRY_DEPTH; i = i + 1) begin
+        for (i = 0; i < QUEUE_DEPTH; i = i + 1) begin
             head_slot = head_slot | ({8{read_pointer[i]}} & queue_slots[8*i +: 8]);
             head_address = head_address | ({34{read_pointer[i]}} & queue_addresses[34*i +: 34]);
             hit_address = hit_address | ({34{bypass_hit[i]}} & queue_addresses[34*i +: 34]);

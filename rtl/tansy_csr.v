@@ -12,6 +12,7 @@ module tansy_csr #(
 ) (
   input  wire        clk,
   input  wire        reset,
+  input  wire        reset_next,
   input  wire        core_reset,
   input  wire        scan_en,
   input  wire        csr_req,
@@ -80,12 +81,20 @@ module tansy_csr #(
   assign core_abort = request & !core_ready;
   assign finish = local_done | core_done | core_abort;
 
+  // csr_ack and csr_rdata are also cleared one edge ahead of the internal
+  // reset, so they are low in every reset cycle, the first one included.
   always @(posedge clk) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       csr_ack <= 1'b0;
-      request <= 1'b0;
     end else begin
       csr_ack <= finish | (csr_ack & csr_req);
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      request <= 1'b0;
+    end else begin
       request <= core_start | (request & !core_done & !core_abort);
     end
   end
@@ -101,13 +110,13 @@ module tansy_csr #(
   tansy_clock_gate rdata_gate (
     .clock(clk),
     .enable(finish),
-    .reset(reset),
+    .reset(reset | reset_next),
     .scan_enable(scan_en),
     .gated_clock(rdata_clock)
   );
 
   always @(posedge rdata_clock) begin
-    if (reset) begin
+    if (reset | reset_next) begin
       csr_rdata <= 32'd0;
     end else begin
       csr_rdata <= next_rdata;

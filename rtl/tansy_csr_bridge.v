@@ -22,6 +22,8 @@ module tansy_csr_bridge (
 );
 
   // Request synchronizer
+  // It has no reset, so a request held across a core reset still reads high
+  // when the reset ends and keeps the bridge from arming.
   wire request_synced;
 
   tansy_sync request_sync (

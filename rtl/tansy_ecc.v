@@ -64,6 +64,7 @@ module tansy_ecc #(
   wire core_reset;
   wire core_reset_next;
   wire csr_reset;
+  wire csr_reset_next;
   wire csr_core_reset;
 
   tansy_reset_sync core_reset_sync (
@@ -79,7 +80,7 @@ module tansy_ecc #(
     .reset_n(rst_csr_n),
     .test_mode(test_mode),
     .reset(csr_reset),
-    .reset_next()
+    .reset_next(csr_reset_next)
   );
 
   // The register port keeps its own view of the core reset on clk_csr.
@@ -176,6 +177,7 @@ module tansy_ecc #(
   ) csr (
     .clk(clk_csr),
     .reset(csr_reset),
+    .reset_next(csr_reset_next),
     .core_reset(csr_core_reset),
     .scan_en(scan_en),
     .csr_req(csr_req),
