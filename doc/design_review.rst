@@ -3,8 +3,13 @@ Design review
 ===============
 
 Rows R1 to R10 are the findings of the architecture review, and rows S1 to S4
-those of the second review. Every fix is part of the specification, and each
-row names the run that covers it.
+those of the second review. Rows C1 to C5 come from a review of the changed
+plan: the allocation register, head flags worked out a cycle ahead,
+``reset_next``, the registered cancel vector, ``RETRY_DEPTH`` = 16, the reset
+synchronizer followed by two plain flops, the duplicate rule with dropped
+sectors, and strays on cancelled entries whose request has not been
+accepted. Every fix is part of the specification, and each row names the run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -126,7 +131,10 @@ row names the run that covers it.
      - serious
      - Two plain flops follow each synchronizer, so assertion is synchronous
        too.
-     - four-state simulation, ``+test=reset_core``, ``+test=reset_csr``
+     - four-state simulation, ``+test=reset_core``, ``+test=reset_csr``,
+       setup and hold from each synchronizer's last flop to every synchronous
+       reset and clock gate enable, which static timing now checks as
+       ordinary register paths
    * - S4
      - A duplicate sector one or two cycles behind its first copy still finds
        the slot in WAIT and escapes the stray check, so the slot is merged
@@ -136,3 +144,45 @@ row names the run that covers it.
        that are not strays, sectors dropped on a cancelled entry included,
        and a match makes the younger sector a stray.
      - ``make model``, ``+test=strays``
+   * - C1
+     - A port valid flop behind a clock gate that only the internal reset
+       opens gets no edge while ``reset_next`` alone is high, so it misses its
+       clear and offers a transfer in the first reset cycle.
+     - serious (as reported)
+     - No fault. The flops of ``outN_valid``, ``schedN_retry_valid``,
+       ``schedN_alloc_ready`` and ``csr_ack`` are plain flops on the ungated
+       clock, and the specification now says so.
+     - ``+test=reset_core`` (reset asserted with ``outN_ready`` and
+       ``schedN_retry_ready`` low)
+   * - C2
+     - Sixteen address reads in a row with an allocation in every cycle drop
+       ``schedN_alloc_ready`` for three cycles while only sixteen retries are
+       pending, which misses the full-rate target.
+     - serious
+     - The address queue has ``RETRY_DEPTH`` + 3 places, because the backlog
+       reaches ``RETRY_DEPTH`` writes plus the allocation register and the
+       ready flop looks two places ahead.
+     - ``+test=retry`` (a burst of ``RETRY_DEPTH`` failing first attempts with
+       an allocation in every cycle)
+   * - C3
+     - The specification did not say that a merge of the head slot into
+       RETRY, forwarded into the head flags, must not make the head ready.
+     - minor, a gap in the specification
+     - No fault. A forwarded merge sets the ready flag only when its result
+       is DONE and never sets the poison flag, which the specification now
+       states.
+     - ``+test=retry`` (the oldest slot sent to retry)
+   * - C4
+     - ``csr_ack`` could still be high in the first cycle of the register
+       domain's internal reset.
+     - minor
+     - ``csr_ack`` and ``csr_rdata`` are cleared by ``reset_next`` as well,
+       so both are 0 in every reset cycle.
+     - ``+test=reset_csr``
+   * - C5
+     - A register request held across a short core reset pulse could be
+       served after the pulse if the request synchronizer were reset.
+     - minor
+     - No fault. ``tansy_sync`` has no reset, so the bridge stays unarmed
+       until it sees the request low. The specification states this.
+     - ``+test=reset_core`` (short pulse with a request held)

@@ -264,8 +264,8 @@ from a flop and changes only as follows.
      - At an allocation edge H, if after taking the slot the buffer is full
        (256 slots allocated and not retired), or the next slot is held by a
        retry entry, or the address queue and the allocation register together
-       held ``RETRY_DEPTH`` - 1 or more allocations in the cycle before H
-       (``RETRY_DEPTH`` = 16). Also at the edge at which the core's internal
+       held ``RETRY_DEPTH`` + 2 or more allocations in the cycle before H (18
+       at ``RETRY_DEPTH`` = 16). Also at the edge at which the core's internal
        reset asserts, so that it is low in exactly the reset cycles.
    * - rises
      - At the edge after the one at which the last blocking condition
@@ -588,10 +588,13 @@ and slot in flight is lost. After the release, ``schedN_alloc_slot`` starts
 again at slot 0, the counters and logs read 0, and ``schedN_alloc_ready`` is
 high in the first cycle, so allocation can start at once.
 
-While the register domain is in reset, ``csr_ack`` and ``csr_rdata`` are
-held at 0 and SCRATCH is cleared. An access whose ``csr_req`` is still high
-at the release is accepted at the first edge with the reset low, as a new
-access. The lanes are not disturbed by it.
+``csr_ack`` and ``csr_rdata`` come from flops that are cleared one edge
+ahead of the register domain's internal reset as well as by it. Both are
+therefore 0 in every cycle in which that reset is high, the first one
+included, even when an access was being acknowledged as the reset asserted.
+SCRATCH is cleared. An access whose ``csr_req`` is still high at the release
+is accepted at the first edge with the reset low, as a new access. The lanes
+are not disturbed by it.
 
 STATUS bit 0 is the port's record that core accesses go through. It falls
 when the port's view of the core reset asserts, and after a reset of the
@@ -686,8 +689,20 @@ The ``fakeram7_256x34`` has one port. A read for a new retry entry always
 takes it, and the allocation's address write waits in the queue, so neither is
 lost and nothing changes at the pins. A retry of a slot whose address is still
 queued takes its address from the queue, so ``schedN_retry_addr`` always
-equals the address given at allocation. When the queue is full,
-``schedN_alloc_ready`` goes low.
+equals the address given at allocation.
+
+The port is read in cycle L+3 for every first attempt launched at L that is
+sent to retry. In every other cycle it writes the oldest allocation still
+held, if there is one. An allocation is held from its handshake edge up to
+the edge at which its address is written, and the rule in Allocate counts
+these. The queue has ``RETRY_DEPTH`` + 3 places, so ``RETRY_DEPTH`` reads in
+a row with an allocation at every edge leave ``schedN_alloc_ready`` high.
+Retries that end in a reread can't hold back more than that, because every
+reread takes a south cycle in which no read starts. A retry cancelled in
+LOAD, or in REQUEST before its request is loaded, frees its entry with no
+reread, so a stream of such cancels can keep the port busy for longer. Then
+``schedN_alloc_ready`` falls as in Allocate, and it rises again as the held
+writes drain. No allocation write is lost.
 
 Merge and retire on one slot
 ----------------------------

@@ -108,10 +108,19 @@ synchronous reset and every clock gate's reset term takes this output.
 A second output, ``reset_next = test_mode ? !reset_n : !third_stage``, is the
 same signal one edge earlier. The core instance passes it to both lanes, and
 the flops that drive ``schedN_alloc_ready``, ``schedN_retry_valid`` and
-``outN_valid`` are cleared from it. These three pins therefore come straight
-from flops with no reset gate after them, and they are low in exactly the
-cycles in which the internal reset is high. In ``test_mode`` both outputs
-follow the pin, so the valids fall one edge after it.
+``outN_valid`` are cleared from it. The register instance passes it to the
+register port, which clears ``csr_ack`` and ``csr_rdata`` from it. These pins
+therefore come straight from flops with no reset gate after them, and they
+are low in every cycle in which their domain's internal reset is high, the
+first one included. In ``test_mode`` both outputs follow the pin, so the
+valids fall one edge after it.
+
+The flops behind ``schedN_alloc_ready``, ``schedN_retry_valid``,
+``outN_valid`` and ``csr_ack`` are plain flops on the ungated clock. Behind a
+clock gate that only the internal reset opens they would get no edge while
+``reset_next`` alone is high, and the pin would still offer a transfer in the
+first reset cycle. ``csr_rdata`` is behind a gate whose reset term takes
+``reset_next`` as well.
 
 There are three instances:
 
@@ -164,9 +173,9 @@ one domain alone does the following.
        that time.
    * - ``rst_csr_n`` alone
      - Keeps running. Lanes, counters and logs are not disturbed.
-     - SCRATCH returns to 0. ``csr_ack`` stays low and any access in progress
-       is abandoned. Core accesses resume once the port sees the crossing's
-       answer low.
+     - SCRATCH returns to 0. ``csr_ack`` and ``csr_rdata`` are 0 from the
+       first reset cycle on, and any access in progress is abandoned. Core
+       accesses resume once the port sees the crossing's answer low.
 
 The macros and the crossing's holding register are not reset. Every macro
 word is written before it is read, and the holding register is loaded before
@@ -239,11 +248,14 @@ Whether the head can retire, and whether it retires with poison-all, is
 worked out a cycle ahead for the slot that will be the head after the next
 edge, and registered in two flags at that edge. A merge of that slot at the
 same edge is forwarded into the flags, so a merged head is still read at R5
-and keeps the latency of 7 cycles. A cancel at the same edge is not
-forwarded, so a cancelled head is read one cycle later than a merged one. The read decision is the flag and the
-place count, both taken from flops, which keeps the head lookup off the
-macros' read enables. The poison flag travels with the read, because the
-slot is already FREE at R6.
+and keeps the latency of 7 cycles. The forwarded merge sets the ready flag
+only when it leaves the slot DONE, and it never sets the poison flag. A merge
+into RETRY clears the ready flag, so the head waits for its reread, and a
+reread that fails again leaves with its own mask. A cancel at the same edge
+is not forwarded, so a cancelled head is read one cycle later than a merged
+one. The read decision is the flag and the place count, both taken from
+flops, which keeps the head lookup off the macros' read enables. The poison
+flag travels with the read, because the slot is already FREE at R6.
 
 SEC-DED code
 ============
@@ -596,26 +608,48 @@ without overflow. The first synthesis of the whole block gave 32,528 cells at
 depth 8 and 39,393 at depth 16 (22 of them macros), both under the planned
 48,000. We set 16, the deepest allowed and the nearer of the two to the
 planned size. The runs record keeps both syntheses. At depth 16 the ID
-register reads ``0x7A5E0110``, and the address queue also has 16 places.
+register reads ``0x7A5E0110``, and the address queue has 19 places (see
+Address store).
 
 Address store
 -------------
 
 The slot's address is kept in the lane's ``fakeram7_256x34``, a single-port
-macro. Reads for new entries have priority. Each allocation write
-(slot and address) waits in a queue of ``RETRY_DEPTH`` places and is written
-in a cycle with no read, and ``schedN_alloc_ready`` needs room in that queue.
-The allocation register counts as a queue place for that check. One edge
-after the handshake the write enters the queue, or goes straight to the macro
-when nothing is queued and no read is due, so the macro is written at the
-same edges as if the push had been made at the handshake.
+macro. Reads for new entries have priority. Each allocation write (slot and
+address) waits in a queue of ``RETRY_DEPTH`` + 3 places, 19 at depth 16, and
+is written in a cycle with no read, and ``schedN_alloc_ready`` needs room in
+that queue. The allocation register counts as a queue place for that check.
+One edge after the handshake the write enters the queue, or goes straight to
+the macro when nothing is queued and no read is due, so the macro is written
+at the same edges as if the push had been made at the handshake.
 
 A read of a slot whose write is still queued takes the address from the
 queue. The allocation register itself need not be searched. The macro
 samples the read of a slot three edges after its handshake at the earliest,
-and the write leaves the register one edge after the handshake. Each retry
-costs the port one cycle and each reread frees one, so the queue fills only
-when more than ``RETRY_DEPTH`` retries are outstanding.
+and the write leaves the register one edge after the handshake.
+
+The queue grows only in a cycle with a read while the allocation register
+holds a write, and it shrinks only in a cycle with neither a read nor a write
+in the allocation register. Each retry costs the port one cycle. A reread that
+frees an entry takes an ingress cycle in which no first attempt can start a
+read, so it gives the port one cycle back. Reads in a row are therefore
+bounded by the free entries, and after ``RETRY_DEPTH`` of them with an
+allocation in every cycle the queue holds ``RETRY_DEPTH`` writes and the
+allocation register one more. The ready flop can't see a read in the cycle of
+a handshake or in the next one, so at each handshake it looks two places
+ahead. It lowers ``schedN_alloc_ready`` for room only when the queue and the
+allocation register held ``RETRY_DEPTH`` + 2 or more writes in the cycle
+before the handshake, and ``RETRY_DEPTH`` + 3 places keep allocation at full
+rate through such a burst.
+
+A retry cancelled in LOAD, or in REQUEST before its request is loaded, is the
+exception. It frees its entry at the next edge with no reread, so a stream of
+such cancels (a write to the address of every failing first attempt soon
+after its launch) can keep the port busy in every cycle. The queue then fills
+and ``schedN_alloc_ready`` falls until the held writes drain. No write is
+lost. Full allocation rate is therefore kept while no more than
+``RETRY_DEPTH`` writes are held back in the queue, which retries that end in
+a reread never exceed.
 
 Write snoop
 -----------
@@ -683,6 +717,14 @@ The port keeps its own view of the core reset, a ``tansy_reset_sync`` on
 port has seen it released with the answer low, core accesses are answered at
 once with read data 0 and writes are dropped. An access waiting for its answer
 is ended the same way. STATUS bit 0 shows whether core accesses go through.
+
+``tansy_sync`` has no reset, and the bridge relies on that. When a short core
+reset ends while the port still holds a request high, the synchronized
+request stays high through the reset and after it, so ``armed`` stays low
+and the stale request is never served. The port ends that access with 0 once
+its view of the core reset asserts, and the bridge arms when it then sees the
+request low. A synchronizer with a reset would read low after the core reset,
+arm the bridge and let it serve the stale request.
 
 Every crossing goes from flop to flop, and the lane read mux stays inside
 ``clk_core``. The held access and the holding register hold still for at least
