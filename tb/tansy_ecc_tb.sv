@@ -64,9 +64,12 @@ module tansy_ecc_tb;
     logic [15:0] accept_delay;
     logic [1:0]  write_anchor;
     logic [7:0]  write_offset;
+    logic [1:0]  write_extra;
+    logic        write_after_accept;
     logic [3:0]  dup_first;
     logic [3:0]  dup_second;
     logic [3:0]  dup_reread;
+    logic [3:0]  dup_reread_second;
     logic        prewrite;
     logic        early_stray;
   } plan_t;
@@ -415,6 +418,7 @@ module tansy_ecc_tb;
   int entry_count [LANES];
   int retry_busy [LANES];
   int slot_free_cycle [LANES][256];
+  int slot_drop_cycle [LANES][256];
   int queue_length [LANES];
   int port_read_ring [RING][LANES];
   int free_ring [RING][LANES];
@@ -434,6 +438,7 @@ module tansy_ecc_tb;
   bit write_plan_valid [LANES][WRITE_ITEMS];
   int write_plan_cycle [LANES][WRITE_ITEMS];
   logic [33:0] write_plan_address [LANES][WRITE_ITEMS];
+  bit write_plan_forced [LANES][WRITE_ITEMS];
 
   // directed plans
   plan_t plan_queue [LANES][PLAN_ITEMS];
@@ -513,6 +518,8 @@ module tansy_ecc_tb;
   int seen_same_cycle = 0;
   int seen_register_reads = 0;
   int seen_alloc_checks = 0;
+  int seen_drop_realloc = 0;
+  int seen_cancel_exit = 0;
 
   // figures
   bit measure = 1'b0;
@@ -627,6 +634,7 @@ module tansy_ecc_tb;
     queue_length[lane] = 0;
     for (int s = 0; s < 256; s++) begin
       slot_free_cycle[lane][s] = 0;
+      slot_drop_cycle[lane][s] = -100;
       entry_held[lane][s] = 0;
       entry_reread_pending[lane][s] = 0;
       entry_cancelled[lane][s] = 0;
@@ -782,15 +790,21 @@ module tansy_ecc_tb;
     fail("bench stray list overflow");
   endfunction
 
-  function automatic void add_write(int lane, int cycle, logic [33:0] address);
+  function automatic void add_write(int lane, int cycle, logic [33:0] address, bit forced = 0);
     for (int i = 0; i < WRITE_ITEMS; i++)
       if (!write_plan_valid[lane][i]) begin
         write_plan_valid[lane][i] = 1;
         write_plan_cycle[lane][i] = cycle;
         write_plan_address[lane][i] = address;
+        write_plan_forced[lane][i] = forced;
         return;
       end
     fail("bench write list overflow");
+  endfunction
+
+  function automatic void add_plan_writes(int lane, int cycle, logic [33:0] address, plan_t plan);
+    for (int i = 0; i <= int'(plan.write_extra); i++)
+      add_write(lane, cycle + i, address);
   endfunction
 
   function automatic bit write_due(int lane, logic [33:0] address, int cycle);
@@ -800,7 +814,8 @@ module tansy_ecc_tb;
     return 0;
   endfunction
 
-  // A write is legal unless a read of the address has been issued and its sector has not reached the south pins.
+  // A write is legal unless a first read of the address has been issued and its sector has not reached the
+  // south pins. A write while a reread is on its way is legal and cancels the retry.
   function automatic bit write_legal(int lane, logic [33:0] address);
     return reads_outstanding(lane, address) == 0;
   endfunction
@@ -860,7 +875,7 @@ module tansy_ecc_tb;
     plan = record_plan[lane][r];
     request_accept_cycle[lane] = core_cycle + int'(plan.accept_delay);
     if (plan.write_anchor == ANCHOR_REQUEST)
-      add_write(lane, core_cycle + int'(plan.write_offset), entry_address[lane][s]);
+      add_plan_writes(lane, core_cycle + int'(plan.write_offset), entry_address[lane][s], plan);
   endfunction
 
   function automatic void take_accept(int lane);
@@ -878,7 +893,8 @@ module tansy_ecc_tb;
     entry_reread_data[lane][s] = memory_read(lane, entry_address[lane][s]);
     if (!entry_cancelled[lane][s] && entry_reread_data[lane][s] != record_data[lane][r])
       fail($sformatf("bench broke the scheduler rule: address %09h changed while slot %0d waited", entry_address[lane][s], s));
-    read_issued(lane, entry_address[lane][s]);
+    if (plan.write_after_accept)
+      add_write(lane, core_cycle + int'(plan.write_offset), entry_address[lane][s], 1);
   endfunction
 
   // Allocation
@@ -891,6 +907,11 @@ module tansy_ecc_tb;
       fail($sformatf("lane %0d allocated slot %0d, expected %0d", lane, alloc_slot[lane], s));
     if (entry_held[lane][s])
       fail($sformatf("lane %0d allocated slot %0d while a retry entry still holds it", lane, s));
+    if (core_cycle < slot_drop_cycle[lane][s] + 3)
+      fail($sformatf("lane %0d allocated slot %0d %0d cycles after its cancelled reread, before the entry could free",
+                     lane, s, core_cycle - slot_drop_cycle[lane][s]));
+    if (core_cycle == slot_drop_cycle[lane][s] + 3)
+      seen_drop_realloc++;
     if (q >= 256) begin
       int previous = record_of(q - 256);
       if (!record_final[lane][previous] || core_cycle + 1 < record_final_edge[lane][previous] + 2)
@@ -975,7 +996,7 @@ module tansy_ecc_tb;
       retry_busy[lane]++;
     end
     if (plan.write_anchor == ANCHOR_LAUNCH)
-      add_write(lane, core_cycle + int'(plan.write_offset), record_address[lane][r]);
+      add_plan_writes(lane, core_cycle + int'(plan.write_offset), record_address[lane][r], plan);
     if (plan.dup_first != 0)
       add_stray(lane, core_cycle + int'(plan.dup_first), s);
     if (plan.dup_second != 0)
@@ -992,21 +1013,25 @@ module tansy_ecc_tb;
     inject(entry_reread_data[lane][s], plan.reread_errors, 9'd0, data, check);
     result = decode_sector(data, check);
     drive_sector(lane, data, check, plan.reread_severity, s);
-    read_arrived(lane, entry_address[lane][s]);
     entry_reread_pending[lane][s] = 0;
     entry_held[lane][s] = 0;
     if (entry_cancelled[lane][s]) begin
       seen_dropped++;
-      slot_free_cycle[lane][s] = core_cycle + 4;
+      slot_free_cycle[lane][s] = core_cycle + 3;
+      slot_drop_cycle[lane][s] = core_cycle;
       free_ring[(core_cycle + 2) % RING][lane]++;
       release_busy(lane, 3);
+      if (plan.dup_reread != 0)
+        add_stray(lane, core_cycle + int'(plan.dup_reread), s);
+      if (plan.dup_reread_second != 0)
+        add_stray(lane, core_cycle + int'(plan.dup_reread_second), s);
       return;
     end
     release_busy(lane, 6);
     record_final_launch[lane][r] = core_cycle;
     queue_merge(lane, q, 1, result, plan.reread_severity);
     if (plan.write_anchor == ANCHOR_REREAD)
-      add_write(lane, core_cycle + int'(plan.write_offset), entry_address[lane][s]);
+      add_plan_writes(lane, core_cycle + int'(plan.write_offset), entry_address[lane][s], plan);
     if (plan.dup_reread != 0)
       add_stray(lane, core_cycle + int'(plan.dup_reread), s);
   endfunction
@@ -1140,7 +1165,8 @@ module tansy_ecc_tb;
     logic [33:0] address = write_addr[lane];
     memory_image[memory_key(lane, address)] = random256();
     for (int s = 0; s < 256; s++)
-      if (entry_held[lane][s] && entry_address[lane][s] == address && !entry_cancelled[lane][s] && !entry_accepted[lane][s]) begin
+      if (entry_held[lane][s] && entry_address[lane][s] == address && !entry_cancelled[lane][s]
+          && (!entry_accepted[lane][s] || entry_reread_pending[lane][s])) begin
         if (!entry_decided[lane][s])
           entry_early_write[lane][s] = 1;
         else
@@ -1163,8 +1189,9 @@ module tansy_ecc_tb;
     end else if (!record_final[lane][r]) begin
       fail($sformatf("lane %0d retired slot %0d before its outcome was settled", lane, s));
     end else begin
-      if (edge_number < record_final_edge[lane][r] + 3)
-        fail($sformatf("lane %0d retired slot %0d at edge %0d, its merge was at edge %0d", lane, s, edge_number, record_final_edge[lane][r]));
+      if (edge_number < record_final_edge[lane][r] + (record_by_launch[lane][r] ? 3 : 4))
+        fail($sformatf("lane %0d retired slot %0d at edge %0d, its merge or cancel was at edge %0d", lane, s, edge_number,
+                       record_final_edge[lane][r]));
       if (out_class[lane] != record_final_class[lane][r] || out_poison[lane] != record_final_poison[lane][r])
         fail($sformatf("lane %0d slot %0d left with class %0d poison %04b, expected class %0d poison %04b", lane, s,
                        out_class[lane], out_poison[lane], record_final_class[lane][r], record_final_poison[lane][r]));
@@ -1186,6 +1213,15 @@ module tansy_ecc_tb;
           worst_latency = latency;
         if (measure)
           latency_samples++;
+      end
+
+      // A cancelled slot that is the oldest leaves four edges after its cancel, whatever other entries do.
+      if (!record_by_launch[lane][r] && ready_low_cycle[lane] < record_final_edge[lane][r]
+          && previous_retire_edge[lane] <= record_final_edge[lane][r] + 3) begin
+        if (edge_number != record_final_edge[lane][r] + 4)
+          fail($sformatf("lane %0d cancelled slot %0d left at edge %0d as the oldest, its cancel was at edge %0d",
+                         lane, s, edge_number, record_final_edge[lane][r]));
+        seen_cancel_exit++;
       end
     end
     if (measure && core_cycle >= window_start && core_cycle < window_end)
@@ -1381,7 +1417,7 @@ module tansy_ecc_tb;
             && (due < 0 || write_plan_cycle[lane][i] < write_plan_cycle[lane][due]))
           due = i;
       if (due >= 0) begin
-        if (write_legal(lane, write_plan_address[lane][due])) begin
+        if (write_plan_forced[lane][due] || write_legal(lane, write_plan_address[lane][due])) begin
           write_valid[lane] = 1;
           write_addr[lane] = write_plan_address[lane][due];
           write_plan_valid[lane][due] = 0;
@@ -2139,6 +2175,89 @@ module tansy_ecc_tb;
     retry_guard = '{1, 1};
   endtask
 
+  task automatic settle();
+    int waited = 0;
+    wait_plans();
+    while (!(lane_quiet(0) && lane_quiet(1)) && waited < 5000) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (waited >= 5000)
+      fail("directed traffic did not drain within 5000 cycles");
+  endtask
+
+  // Cancels on every entry index: at the request load (p_r3_free_when_loaded), in SENT before the accept,
+  // and in SENT after it. The entries below are held by accepted requests whose rereads come late, so the
+  // request register is free when the entry under test loads.
+  task automatic request_load_cancels();
+    plan_t plan;
+    for (int index = 0; index < retry_depth; index++)
+      for (int kind = 0; kind < 3; kind++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          for (int i = 0; i < index; i++) begin
+            plan = base_plan();
+            plan.first_errors = 8'(WORD_DOUBLE) << (2 * (i % 4));
+            plan.latency = 8'd0;
+            plan.accept_delay = 16'd0;
+            plan.reread_latency = 8'd60;
+            push_plan(lane, plan);
+          end
+          plan = base_plan();
+          plan.first_severity = 2'd3;
+          plan.latency = 8'd4;
+          plan.accept_delay = 16'(kind == 2 ? 2 : 6);
+          plan.reread_latency = 8'(kind == 2 ? 3 : 0);
+          case (kind)
+            0: begin
+              plan.write_anchor = ANCHOR_LAUNCH;
+              plan.write_offset = 8'd4;
+            end
+            1: begin
+              plan.write_anchor = ANCHOR_REQUEST;
+              plan.write_offset = 8'd1;
+            end
+            default: begin
+              plan.write_after_accept = 1;
+              plan.write_offset = 8'd1;
+            end
+          endcase
+          push_plan(lane, plan);
+          push_plan(lane, base_plan());
+        end
+        settle();
+      end
+    drain();
+    check_registers();
+  endtask
+
+  // A cancelled head must not wait for a younger slot's retry. The younger entry is in LOAD, REQUEST or SENT
+  // when the older one is cancelled in LOAD, at its request load, or in SENT.
+  task automatic cancelled_head_exit();
+    plan_t plan;
+    logic [7:0] offsets [3] = '{8'd3, 8'd4, 8'd9};
+    for (int k = 0; k < 3; k++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan = base_plan();
+        plan.first_errors = 8'h0C;
+        plan.latency = 8'd0;
+        plan.accept_delay = 16'd12;
+        plan.write_anchor = ANCHOR_LAUNCH;
+        plan.write_offset = offsets[k];
+        push_plan(lane, plan);
+        plan = base_plan();
+        plan.first_severity = 2'd3;
+        plan.latency = 8'(lane);
+        plan.accept_delay = 16'd20;
+        plan.reread_latency = 8'd4;
+        push_plan(lane, plan);
+        for (int i = 0; i < 3; i++)
+          push_plan(lane, base_plan());
+      end
+      drain();
+    end
+    check_registers();
+  endtask
+
   // Directed writes against retry entries: around the entry's allocation, in REQUEST, in SENT and at the reread
   task automatic test_snoop();
     plan_t plan;
@@ -2147,6 +2266,8 @@ module tansy_ecc_tb;
     for (int lane = 0; lane < LANES; lane++)
       ready_mode[lane] = READY_HELD;
 
+    // Writes in each cycle 0 to 10 from the first attempt's launch. Cycles 0 to 2 give p_r5_no_history,
+    // cycle 3 p_r5_load_not_compared, and cycle 4 p_r3_free_when_loaded for the first entry.
     for (int offset = 0; offset <= 10; offset++)
       for (int lane = 0; lane < LANES; lane++) begin
         plan = base_plan();
@@ -2206,6 +2327,34 @@ module tansy_ecc_tb;
     drain();
     check_registers();
 
+    // p_r5_no_history as traced, with writes in each of cycles 0, 1 and 2
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan = base_plan();
+      plan.first_errors = 8'h0C;
+      plan.latency = 8'(lane);
+      plan.write_anchor = ANCHOR_LAUNCH;
+      plan.write_extra = 2'd2;
+      push_plan(lane, plan);
+      for (int i = 0; i < 6; i++)
+        push_plan(lane, base_plan());
+    end
+    drain();
+    check_registers();
+
+    // p_r2_no_i1_compare and p_r2_entry_stuck: a write one cycle before the reread, which is launched in the
+    // cycle of its accepting handshake, then writes in each cycle 0 to 4 from the reread's launch. The
+    // allocation check then wants alloc_ready each time the tail passes these slots later in the run.
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan = base_plan();
+      plan.first_severity = 2'd3;
+      plan.accept_delay = 16'd6;
+      plan.reread_latency = 8'd0;
+      plan.write_anchor = ANCHOR_REQUEST;
+      plan.write_offset = 8'd5;
+      push_plan(lane, plan);
+      for (int i = 0; i < 8; i++)
+        push_plan(lane, base_plan());
+    end
     for (int offset = 0; offset <= 4; offset++)
       for (int lane = 0; lane < LANES; lane++) begin
         plan = base_plan();
@@ -2238,13 +2387,34 @@ module tansy_ecc_tb;
     drain();
     check_registers();
 
+    // m_snoop_stops_at_accept: a write after the request is accepted, two cycles before its reread
+    for (int lane = 0; lane < LANES; lane++) begin
+      plan = base_plan();
+      plan.first_errors = 8'h30;
+      plan.accept_delay = 16'(3 + lane);
+      plan.reread_latency = 8'd3;
+      plan.write_after_accept = 1;
+      plan.write_offset = 8'd1;
+      push_plan(lane, plan);
+      for (int i = 0; i < 4; i++)
+        push_plan(lane, base_plan());
+    end
+    drain();
+    check_registers();
+
+    request_load_cancels();
+    cancelled_head_exit();
+
     // A cancelled entry whose reread is held back must stop allocation when the tail comes round to its slot.
+    // Lane 0 is cancelled at its request load, which with the reread on a FREE slot is p_r4_stray_first,
+    // and lane 1 in SENT.
     for (int lane = 0; lane < LANES; lane++) begin
       plan = base_plan();
       plan.first_errors = 8'h03;
+      plan.latency = 8'd0;
       plan.accept_delay = 16'd700;
-      plan.write_anchor = ANCHOR_REQUEST;
-      plan.write_offset = 8'd1;
+      plan.write_anchor = lane == 0 ? ANCHOR_LAUNCH : ANCHOR_REQUEST;
+      plan.write_offset = lane == 0 ? 8'd4 : 8'd1;
       push_plan(lane, plan);
     end
     wait_plans();
@@ -2275,8 +2445,123 @@ module tansy_ecc_tb;
     check_registers();
   endtask
 
+  // Two laps of the 256 slots. The first starts with bursts of retries, whose address reads queue the
+  // allocations behind them and walk the queue round its places. The second goes one sector at a time
+  // with idle cycles after each retire, so every slot is once the head of an empty lane after its first
+  // use, and the burst slots are retried with nothing queued, which reads their new address from the macro.
+  task automatic slot_laps();
+    plan_t plan;
+    int waited;
+    for (int burst = 0; burst < 4; burst++) begin
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = 0; i < retry_depth; i++) begin
+          plan = base_plan();
+          plan.first_errors = 8'(WORD_DOUBLE) << (2 * (i % 4));
+          plan.latency = 8'd0;
+          plan.accept_delay = i == 0 ? 16'd20 : 16'd0;
+          plan.reread_latency = 8'd2;
+          push_plan(lane, plan);
+        end
+      drain();
+    end
+    for (int lane = 0; lane < LANES; lane++)
+      for (int i = 4 * retry_depth; i < 256; i++) begin
+        plan = base_plan();
+        plan.latency = 8'd0;
+        push_plan(lane, plan);
+      end
+    drain();
+
+    for (int i = 0; i < 256; i++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan = base_plan();
+        plan.latency = 8'd0;
+        plan.accept_delay = 16'd0;
+        plan.reread_latency = 8'd0;
+        if (i < 4 * retry_depth)
+          plan.first_errors = 8'h03;
+        push_plan(lane, plan);
+      end
+      waited = 0;
+      while (!(lane_quiet(0) && lane_quiet(1)) && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (waited >= 200)
+        fail($sformatf("sector %0d of the single-sector lap did not retire within 200 cycles", i));
+      wait_core(3);
+    end
+    check_registers();
+  endtask
+
+  task automatic wait_until_cycle(int cycle);
+    while (core_cycle < cycle)
+      @(posedge clk_core);
+  endtask
+
+  // The address queue filled to all of its places, from each starting place in turn. Readers are first
+  // attempts that need a retry and are cancelled in LOAD by a write, so the address macro reads in every
+  // cycle while the allocations of the fill are queued behind it. The oldest allocation of the fill sends
+  // its sector only after the queue has drained, so its retry address comes from the macro. A round queues
+  // the fill and one more allocation, a number that shares no factor with the places of the queue, so the
+  // starting place moves round all of them.
+  task automatic address_queue_fill();
+    plan_t plan;
+    int first;
+    int launch;
+    int readers = retry_depth + 12;
+    for (int round = 0; round < retry_depth + 4; round++) begin
+      first = alloc_seq[0];
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = 0; i < readers; i++) begin
+          plan = base_plan();
+          plan.first_errors = 8'(WORD_DOUBLE) << (2 * (i % 4));
+          plan.latency = 8'd40;
+          plan.write_anchor = ANCHOR_LAUNCH;
+          plan.write_offset = 8'd0;
+          push_plan(lane, plan);
+        end
+      wait_plans();
+
+      // The first reader reads at launch + 3, and the fill handshakes start one cycle later.
+      launch = record_ready_cycle[0][record_of(first)];
+      wait_until_cycle(launch + 3);
+      for (int lane = 0; lane < LANES; lane++)
+        for (int i = 0; i < readers; i++) begin
+          plan = base_plan();
+          plan.latency = i == 0 ? 8'd100 : 8'd50;
+          if (i == 0) begin
+            plan.first_errors = 8'h30;
+            plan.accept_delay = 16'd1;
+          end
+          push_plan(lane, plan);
+        end
+      wait_plans();
+      drain();
+
+      // one more queued allocation
+      first = alloc_seq[0];
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan = base_plan();
+        plan.first_errors = 8'h03;
+        plan.latency = 8'd10;
+        plan.write_anchor = ANCHOR_LAUNCH;
+        plan.write_offset = 8'd0;
+        push_plan(lane, plan);
+      end
+      wait_plans();
+      wait_until_cycle(record_ready_cycle[0][record_of(first)] + 1);
+      for (int lane = 0; lane < LANES; lane++)
+        push_plan(lane, base_plan());
+      drain();
+    end
+    check_registers();
+  endtask
+
   task automatic test_backpressure();
     cycle_limit = 30000;
+    slot_laps();
+    address_queue_fill();
     start_traffic(60, 40);
     for (int lane = 0; lane < LANES; lane++) begin
       latency_min[lane] = 8;
@@ -2529,6 +2814,52 @@ module tansy_ecc_tb;
     wait_core(300);
     drain();
     check_registers();
+
+    // With test_mode high the resets follow their pins, which are high, so the port must work as usual.
+    test_mode = 1'b1;
+    wait_core(8);
+    csr_check(REGISTER_ID, {16'h7A5E, 8'h01, 8'(retry_depth)});
+    csr_store(REGISTER_SCRATCH, 32'h0DDBA115);
+    csr_check(REGISTER_SCRATCH, 32'h0DDBA115);
+    csr_check(REGISTER_STATUS, 32'h1);
+    check_registers();
+    test_mode = 1'b0;
+    wait_core(8);
+    csr_check(REGISTER_SCRATCH, 32'h0DDBA115);
+  endtask
+
+  // p_duplicate_skips_dropped and p_r4_stray_first. The entry is cancelled at its request load, its slot
+  // retires and the tail comes round to it, and only then is the request accepted. The reread is dropped
+  // on a FREE slot without a count, and copies of it one or two cycles behind are strays. The slot opens
+  // three edges after the dropped reread's launch, which is after both copies, and the new read's own
+  // sector launched in its allocation cycle must merge.
+  task automatic dropped_reread_copies();
+    plan_t plan;
+    for (int round = 0; round < 2; round++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        plan = base_plan();
+        plan.first_errors = 8'h0C;
+        plan.latency = 8'd0;
+        plan.accept_delay = 16'd300;
+        plan.reread_latency = 8'd0;
+        plan.write_anchor = ANCHOR_LAUNCH;
+        plan.write_offset = 8'd4;
+        plan.dup_reread = round == 1 && lane == 1 ? 4'd2 : 4'd1;
+        plan.dup_reread_second = round == 0 ? 4'd2 : 4'd0;
+        push_plan(lane, plan);
+        for (int i = 0; i < 255; i++) begin
+          plan = base_plan();
+          plan.latency = 8'd0;
+          push_plan(lane, plan);
+        end
+        plan = base_plan();
+        plan.latency = 8'd0;
+        plan.first_errors = 8'h04;
+        push_plan(lane, plan);
+      end
+      drain();
+      check_registers();
+    end
   endtask
 
   task automatic test_strays();
@@ -2554,7 +2885,7 @@ module tansy_ecc_tb;
     drain();
     check_registers();
 
-    // duplicates one, two and three cycles behind, and strays on finished slots
+    // duplicates one, two and three cycles behind, and strays on finished slots (p_duplicate_removed)
     for (int dup = 1; dup <= 5; dup++)
       for (int kind = 0; kind < 3; kind++)
         for (int lane = 0; lane < LANES; lane++) begin
@@ -2589,6 +2920,8 @@ module tansy_ecc_tb;
       end
     drain();
     check_registers();
+
+    dropped_reread_copies();
 
     start_traffic(45, 30);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -2646,6 +2979,8 @@ module tansy_ecc_tb;
              seen_cancel_free, seen_cancel_loaded, seen_cancel_sent, seen_dropped);
     $display("note: allocation held by a cancelled slot %0d cycles, alloc_ready required in %0d; rereads timed as the oldest %0d",
              seen_wrap_stall, seen_alloc_checks, seen_head_latency);
+    $display("note: cancelled slots timed as the oldest %0d, slots allocated again three cycles after a dropped reread %0d",
+             seen_cancel_exit, seen_drop_realloc);
     $display("FIGURE cycles %0d", core_cycle);
     finish_bench();
   end
