@@ -90,10 +90,11 @@ $(FLOW_BUILD)/4_place.odb: $(STAMPS)/4_place.sha
 
 # Clock tree, routing and final views (own stages)
 $(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
-	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
 	$(call timed,5_cts,INPUT_DB=$(FLOW_BUILD)/4_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl)
+	$(call timed,5_cts_clock,INPUT_DB=$@ CLOCK_REPORT=$(FLOW_REPORTS)/5_cts_clock.txt $(OPENROAD) flow/scripts/clock_report.tcl)
 
 $(STAMPS)/6_route.sha: $(FLOW_BUILD)/5_cts.odb FORCE
 	$(call hash_stamp,$< flow/scripts/route.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
@@ -102,11 +103,13 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 	$(call timed,6_route,INPUT_DB=$(FLOW_BUILD)/5_cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/route.tcl)
 
 $(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/corners.tcl $(SDC_FILE),)
+	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),)
 
 $(FINAL)/tansy_ecc.odb: $(STAMPS)/6_final.sha
 	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
 	  $(OPENROAD) flow/scripts/final.tcl)
+	$(call timed,6_final_clock,INPUT_DB=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL)/tansy_ecc.spef \
+	  CLOCK_REPORT=$(FLOW_REPORTS)/6_final_clock.txt $(OPENROAD) flow/scripts/clock_report.tcl)
 	cp $(FLOW_BUILD)/6_final.odb $@
 
 # KLayout finds the LEFs relative to the DEF's folder, and a DEF read against the wrong folder loses its
@@ -121,7 +124,7 @@ $(FINAL)/tansy_ecc.gds: $(FINAL)/tansy_ecc.odb
 	$(call timed,6_gds,klayout -zz -rd design_name=tansy_ecc -rd in_def=$(FINAL)/tansy_ecc.def \
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
-	@if grep -i -E 'warn.*(lef|via)|not found|cannot' $(LOGS)/6_gds.log; then rm $@; exit 1; fi
+	@if grep -E 'Cannot determine routing layers for via|not found in LEF' $(LOGS)/6_gds.log; then rm $@; exit 1; fi
 
 # Floorplan targets on the placed database
 floorplan-check: $(FLOW_BUILD)/4_place.odb

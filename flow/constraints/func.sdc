@@ -59,6 +59,17 @@ set_input_delay {*}$csr -min 0 $register_inputs
 set_output_delay {*}$csr -max 2000 $register_outputs
 set_output_delay {*}$csr -min 0 $register_outputs
 
+# Scan ports
+# scan_in reaches only SI pins, which scan_en = 0 deselects, and nothing samples scan_out outside shift mode.
+# We bound both to one core period as for an asynchronous port, so the chain ends stay timed.
+set_max_delay 941 -ignore_clock_latency -from [get_ports scan_in*]
+# The tester drives scan_in with no clock in functional mode, so there is no hold relation to check.
+set_false_path -hold -from [get_ports scan_in*]
+# Same bound from the last flop of each chain to scan_out.
+set_max_delay 941 -ignore_clock_latency -to [get_ports scan_out*]
+# Nothing samples scan_out in functional mode, so there is no hold relation to check.
+set_false_path -hold -to [get_ports scan_out*]
+
 # Crossings between clk_core and clk_csr
 # Request and answer levels pass two-flop synchronizers, and the address, write data and holding register stay
 # stable while their level is in flight. We bound each crossing to one core period so that the data settles

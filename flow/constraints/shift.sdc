@@ -63,6 +63,12 @@ set_input_delay {*}$csr -min 0 $register_inputs
 set_output_delay {*}$csr -max 2000 $register_outputs
 set_output_delay {*}$csr -min 0 $register_outputs
 
+# Register port crossing
+# Both clocks are timed together here, yet scan_en = 1 makes every flop take SI, so the crossing from the
+# register port into the core bridge is not captured in shift mode. We drop its hold checks on D, and the
+# lockup latch's path into SI stays timed.
+set_false_path -hold -from [get_clocks clk_csr] -to [get_pins {csr_bridge.request_sync.first_stage*/D csr_bridge.command_*/D}]
+
 # Resets
 # With test_mode high the reset pins feed the synchronous resets directly, yet the tester changes them only
 # between shift cycles, so we bound them to one shift period.

@@ -52,16 +52,20 @@ foreach name $::env(KEEPOUT_LAYERS) {
     odb::dbObstruction_create $block [$tech findLayer $name] 0 0 $keepout_dbu $keepout_dbu
 }
 
-# Rows inside the keep-out are cut back to its east edge so that no tap or rail lands there.
+# Rows inside the keep-out, and within a macro halo of it, are cut back to its east edge plus that halo.
+# A row fragment between the keep-out and lane 0's address macro gets no supply via next to the
+# obstruction, so we leave none there.
+set halo 2.0
+set row_limit [expr {round(($keepout + $halo) * $dbu)}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= $keepout_dbu || [$box xMin] >= $keepout_dbu} continue
+    if {[$box yMin] >= $row_limit || [$box xMin] >= $row_limit} continue
     set site [$row getSite]
     set site_width [$site getWidth]
     set name [$row getName]
     set orient [$row getOrient]
     set y [$box yMin]
-    set first [expr {int(ceil(double($keepout_dbu) / $site_width)) * $site_width}]
+    set first [expr {int(ceil(double($row_limit) / $site_width)) * $site_width}]
     set sites [expr {([$box xMax] - $first) / $site_width}]
     odb::dbRow_destroy $row
     odb::dbRow_create $block $name $site $first $y $orient HORIZONTAL $sites $site_width
@@ -250,6 +254,11 @@ if {[llength $unplaced]} {
     error "pins without a place: $unplaced"
 }
 
+# Taps
+# Rows are cut around the macros here, before the power grid, so that no followpin rail crosses a macro.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+    -halo_width_x $halo -halo_width_y $halo
+
 # Routing layers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -269,7 +278,7 @@ set buffers 0
 set slvt 0
 foreach inst [$block getInsts] {
     set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [string match TAPCELL* $name]} continue
     incr cells
     if {[regexp {^(DFF|SDF)} $name]} { incr flops }
     if {[regexp {^ICG} $name]} { incr clock_gates }

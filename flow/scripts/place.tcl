@@ -30,11 +30,6 @@ proc step_done {name} {
     lappend step_times "$name [expr {[clock seconds] - $start_time}] s"
 }
 
-# Taps
-tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 2 -halo_width_y 2
-global_connect
-
 # Global placement
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 step_done "global placement"
@@ -46,9 +41,8 @@ repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 # Scan flops
 # ASAP7 has no scan flop with the plain flop's pins, so each DFFHQN/DFFLQN is rebuilt as the SDFH/SDFL of the
 # same drive and threshold under its own name, with its nets and place. Flops with an asynchronous reset
-# (the reset synchronizers) have no scan twin and stay as they are. SI and SE get their own tie cell until
-# the chains are stitched.
-set tie_master [$db findMaster TIELOx1_ASAP7_75t_L]
+# (the reset synchronizers) have no scan twin and stay as they are. SI and SE stay open until the chains
+# are stitched below.
 set swapped 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -70,18 +64,14 @@ foreach inst [$block getInsts] {
     $scan setOrient $orient
     $scan setLocation $x $y
     $scan setPlacementStatus PLACED
-
-    set tie [odb::dbInst_create $block $tie_master scan_tie_$swapped]
-    set tie_net [odb::dbNet_create $block scan_tie_$swapped]
-    [$tie findITerm L] connect $tie_net
-    [$scan findITerm SI] connect $tie_net
-    [$scan findITerm SE] connect $tie_net
-    $tie setLocation $x $y
-    $tie setPlacementStatus PLACED
     incr swapped
 }
-global_connect
 step_done "scan flops"
+
+# Scan chains
+source [file dirname [info script]]/scan.tcl
+global_connect
+step_done "scan chains"
 
 # Port buffers and electrical repair
 # buffer_ports and repair_design pass over inputs that case analysis holds, yet scan_en and test_mode need a
@@ -115,7 +105,17 @@ if {[llength $unconnected]} {
 utl::redirectStringBegin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_log [utl::redirectStringEnd]
-if {[string trim $setup_log] ne ""} {
+
+# This OpenSTA lists a pin as unconstrained when only a set_max_delay path reaches it (the chain heads' SI
+# from scan_in), so such pins are taken off the list once a bounded path to them is found.
+set setup_lines {}
+foreach line [split $setup_log \n] {
+    if {[string match "  *" $line] && [llength [find_timing_paths -to [sta::find_pin [string trim $line]]]]} continue
+    if {[string trim $line] ne "" && ![regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+        lappend setup_lines $line
+    }
+}
+if {[llength $setup_lines]} {
     puts $setup_log
     error "check_setup found unconstrained or unclocked paths"
 }
