@@ -78,8 +78,12 @@ $(FLOW_BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha
 $(STAMPS)/3_pdn.sha: $(FLOW_BUILD)/2_floorplan.odb FORCE
 	$(call hash_stamp,$< flow/scripts/pdn.tcl,)
 
+# The sign-off run reads the IR-drop feed points from a committed copy, which must match this grid.
 $(FLOW_BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
 	$(call timed,3_pdn,INPUT_DB=$(FLOW_BUILD)/2_floorplan.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/pdn.tcl)
+	$(OPENROAD) -python flow/scripts/power_sources.py $@ $(FLOW_REPORTS)/power_sources.toml
+	@cmp -s $(FLOW_REPORTS)/power_sources.toml signoff/power_sources.toml || \
+	  { echo "signoff/power_sources.toml is stale: copy $(FLOW_REPORTS)/power_sources.toml"; rm $@; exit 1; }
 
 $(STAMPS)/4_place.sha: $(FLOW_BUILD)/3_pdn.odb FORCE
 	$(call hash_stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/libraries.tcl flow/scripts/picture.py $(SDC_FILE),$(PLACE_SETTINGS))

@@ -1,4 +1,4 @@
-include = "signoff/tansy_ecc.limits.toml"
+include = ["signoff/tansy_ecc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
