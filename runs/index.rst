@@ -42,9 +42,20 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - not run
      - 7,066
+   * - :doc:`03_first_route`
+     - ``b0dbd87``, RETRY_DEPTH 16
+     - detailed route
+     - 39,371
+     - +17.5 (extracted)
+     - 0
+     - +5.9 at FF
+     - 0
+     - 0
+     - 7,957
 
 .. toctree::
    :hidden:
 
    01_first_placement
    02_depth16_placement
+   03_first_route
