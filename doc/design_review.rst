@@ -185,4 +185,8 @@ that covers it.
      - minor
      - No fault. ``tansy_sync`` has no reset, so the bridge stays unarmed
        until it sees the request low. The specification states this.
-     - ``+test=reset_core`` (short pulse with a request held)
+     - ``+test=reset_core`` (short pulses with a request held) checks the
+       answers and counts around the pulse. The case itself can't be seen at
+       the pins, because a stale request would be served within three core
+       cycles of the release, before any counter moves, so the absence of a
+       reset on ``tansy_sync`` rests on reading the RTL.

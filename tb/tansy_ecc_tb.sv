@@ -11,6 +11,7 @@ module tansy_ecc_tb;
   localparam int PLAN_ITEMS = 512;
   localparam int CSR_OPS = 256;
   localparam int RESET_GRACE = 5;
+  localparam int RESET_ASSERT_EDGES = 2;
   localparam int MAX_ERRORS = 20;
 
   // word error kinds, two bits per word in a plan
@@ -419,10 +420,21 @@ module tansy_ecc_tb;
   int retry_busy [LANES];
   int slot_free_cycle [LANES][256];
   int slot_drop_cycle [LANES][256];
-  int queue_length [LANES];
+  int held_allocations [LANES];
+  int held_ring [RING][LANES];
+  int read_run [LANES];
   int port_read_ring [RING][LANES];
+  bit alloc_fired [LANES];
+  bit alloc_ready_before [LANES];
   int free_ring [RING][LANES];
   int busy_ring [RING][LANES];
+
+  // address read burst, by allocation number
+  int burst_first [LANES];
+  int burst_last [LANES];
+  int burst_alloc_cycle [LANES];
+  int burst_held_peak [LANES];
+  int burst_read_peak [LANES];
 
   // merges in flight, by launch cycle
   bit merge_valid [LANES][8];
@@ -520,6 +532,8 @@ module tansy_ecc_tb;
   int seen_alloc_checks = 0;
   int seen_drop_realloc = 0;
   int seen_cancel_exit = 0;
+  int seen_head_retry = 0;
+  int seen_head_retry_moving = 0;
 
   // figures
   bit measure = 1'b0;
@@ -540,6 +554,11 @@ module tansy_ecc_tb;
   int core_reset_epoch = 0;
   realtime core_assert_time = 0.0;
   realtime core_release_time = 0.0;
+  real core_pulse_ns = 0.0;
+  int core_pulse_rise_cycle = 0;
+  int csr_edges_after_core_fall = 0;
+  int seen_reset_full = 0;
+  event core_pulse_start;
 
   function automatic int slot_of(int seq_number);
     return seq_number % 256;
@@ -631,7 +650,12 @@ module tansy_ecc_tb;
     held_pending[lane] = 0;
     previous_retire_edge[lane] = 0;
     last_progress_cycle[lane] = core_cycle;
-    queue_length[lane] = 0;
+    held_allocations[lane] = 0;
+    read_run[lane] = 0;
+    alloc_fired[lane] = 0;
+    alloc_ready_before[lane] = 0;
+    burst_first[lane] = -1;
+    burst_last[lane] = -2;
     for (int s = 0; s < 256; s++) begin
       slot_free_cycle[lane][s] = 0;
       slot_drop_cycle[lane][s] = -100;
@@ -646,6 +670,7 @@ module tansy_ecc_tb;
       free_ring[r][lane] = 0;
       busy_ring[r][lane] = 0;
       port_read_ring[r][lane] = 0;
+      held_ring[r][lane] = 0;
     end
     for (int i = 0; i < 8; i++)
       merge_valid[lane][i] = 0;
@@ -1073,6 +1098,23 @@ module tansy_ecc_tb;
     return 0;
   endfunction
 
+  // A first attempt sent to retry while it is the lane's oldest, or becomes the oldest at its own merge edge
+  // because the slot before it is read then, with north ready high
+  function automatic void note_head_retry(int lane, int q);
+    if (ready_low_cycle[lane] >= core_cycle - 8)
+      return;
+    if (q == retire_seq[lane]) begin
+      seen_head_retry++;
+    end else if (q - 1 >= retire_seq[lane]) begin
+      int previous = record_of(q - 1);
+      for (int older = retire_seq[lane]; older < q; older++)
+        if (!record_final[lane][record_of(older)])
+          return;
+      if (record_by_launch[lane][previous] && record_final_edge[lane][previous] == core_cycle - 1)
+        seen_head_retry_moving++;
+    end
+  endfunction
+
   // Merges at M4, four edges after the launch
   function automatic void settle_merge(int lane);
     int index = (core_cycle - 4) % 8;
@@ -1095,6 +1137,7 @@ module tansy_ecc_tb;
         entry_count[lane]++;
         entry_decided[lane][s] = 1;
         count_event(lane, COUNT_RETRIED, 0, 2);
+        note_head_retry(lane, q);
         if (entry_early_write[lane][s])
           cancel_entry(lane, s, entry_launch[lane][s] + 5);
         return;
@@ -1231,23 +1274,47 @@ module tansy_ecc_tb;
     last_progress_cycle[lane] = core_cycle;
   endfunction
 
-  // The address queue is modelled with every needed retry taking the port, so it is never shorter than the
-  // lane's own, and alloc_ready is required only with three places to spare.
+  // Every first attempt that needs a retry is taken as an address read at launch + 3, overflows included, so
+  // the bench never counts fewer held allocations than the lane. An allocation is held from its handshake edge
+  // until the end of the first cycle without a read that finds it oldest. alloc_ready may fall for queue room
+  // only at a handshake whose cycle held RETRY_DEPTH + 2 or more, and it rises at the edge after that clears.
   function automatic void address_queue(int lane);
     int k = core_cycle;
     int s = slot_of(alloc_seq[lane]);
-    if (port_read_ring[(k + 1) % RING][lane] == 0 && queue_length[lane] > 0)
-      queue_length[lane]--;
+    int limit = retry_depth + 2;
+    int held_before = held_ring[(k + RING - 1) % RING][lane];
+    int held_earlier = held_ring[(k + RING - 2) % RING][lane];
+    bit read_now = port_read_ring[(k + 1) % RING][lane] != 0;
+    bit settled = k >= core_release_cycle + 8;
+    bit in_burst = alloc_seq[lane] > burst_first[lane] && alloc_seq[lane] <= burst_last[lane] + 1;
+    bit blocked;
+
+    held_ring[k % RING][lane] = held_allocations[lane];
+    read_run[lane] = read_now ? read_run[lane] + 1 : 0;
+    if (in_burst && held_allocations[lane] > burst_held_peak[lane])
+      burst_held_peak[lane] = held_allocations[lane];
+    if (in_burst && read_run[lane] > burst_read_peak[lane])
+      burst_read_peak[lane] = read_run[lane];
+    if (!read_now && held_allocations[lane] > 0)
+      held_allocations[lane]--;
     port_read_ring[(k + 1) % RING][lane] = 0;
-    if (k < core_release_cycle + 8 || queue_length[lane] > retry_depth - 3)
-      return;
-    if (alloc_seq[lane] >= 256 && retire_seq[lane] <= alloc_seq[lane] - 256)
-      return;
-    if (entry_held[lane][s] || entry_reread_pending[lane][s] || k < slot_free_cycle[lane][s])
-      return;
-    seen_alloc_checks++;
-    if (!alloc_ready[lane])
-      fail($sformatf("lane %0d holds alloc_ready low with slot %0d free and the address queue short", lane, s));
+
+    blocked = (alloc_seq[lane] >= 256 && retire_seq[lane] <= alloc_seq[lane] - 256)
+              || entry_held[lane][s] || entry_reread_pending[lane][s] || k < slot_free_cycle[lane][s];
+    if (settled && alloc_ready_before[lane] && !alloc_ready[lane]) begin
+      if (!alloc_fired[lane])
+        fail($sformatf("lane %0d dropped alloc_ready at an edge with no allocation", lane));
+      else if (!blocked && held_before < limit)
+        fail($sformatf("lane %0d dropped alloc_ready after an allocation whose cycle held %0d allocations, below RETRY_DEPTH + 2 = %0d",
+                       lane, held_before, limit));
+    end
+    if (settled && !blocked) begin
+      seen_alloc_checks++;
+      if (!alloc_ready[lane] && held_before < limit && held_earlier < limit)
+        fail($sformatf("lane %0d holds alloc_ready low with slot %0d free and %0d, then %0d allocations held, below RETRY_DEPTH + 2 = %0d",
+                       lane, s, held_earlier, held_before, limit));
+    end
+    alloc_ready_before[lane] = alloc_ready[lane];
   endfunction
 
   // One lane, at the drive point of a cycle
@@ -1328,9 +1395,14 @@ module tansy_ecc_tb;
         end
       end
     end
-    if (alloc_valid[lane] && alloc_ready[lane]) begin
+    alloc_fired[lane] = alloc_valid[lane] && alloc_ready[lane];
+    if (alloc_fired[lane]) begin
+      if (alloc_seq[lane] > burst_first[lane] && alloc_seq[lane] <= burst_last[lane] && k != burst_alloc_cycle[lane] + 1)
+        fail($sformatf("lane %0d took allocation %0d of the address read burst %0d cycles after the one before",
+                       lane, alloc_seq[lane] - burst_first[lane], k - burst_alloc_cycle[lane]));
+      burst_alloc_cycle[lane] = k;
       take_allocation(lane);
-      queue_length[lane]++;
+      held_allocations[lane]++;
     end
 
     // south pins
@@ -1467,12 +1539,15 @@ module tansy_ecc_tb;
     if (out_valid[lane] != driven_out_valid[lane])
       fail($sformatf("lane %0d out_valid changed within the cycle", lane));
 
+    // The internal reset is high from the second edge after the pin falls until the fourth after it rises. The
+    // power-up reset has no fall, so it is judged only from the fifth edge.
+    if (core_resetting || core_cycle <= core_release_cycle + 3) begin
+      if (core_cycle >= core_reset_start + (core_reset_epoch > 0 ? RESET_ASSERT_EDGES : RESET_GRACE)
+          && (alloc_ready[lane] || retry_valid[lane] || out_valid[lane]))
+        fail($sformatf("lane %0d offers a transfer %0d cycles after the core reset pin fell (alloc_ready %0b retry_valid %0b out_valid %0b)",
+                       lane, core_cycle - core_reset_start, alloc_ready[lane], retry_valid[lane], out_valid[lane]));
+    end
     if (core_resetting) begin
-      if (core_cycle >= core_reset_start + RESET_GRACE) begin
-        if (alloc_ready[lane] || retry_valid[lane] || out_valid[lane])
-          fail($sformatf("lane %0d offers a transfer in core reset (alloc_ready %0b retry_valid %0b out_valid %0b)",
-                         lane, alloc_ready[lane], retry_valid[lane], out_valid[lane]));
-      end
       held_pending[lane] = 0;
       return;
     end
@@ -1525,7 +1600,13 @@ module tansy_ecc_tb;
 
   function automatic void core_reset_control();
     if (!core_resetting && core_reset_request > 0) begin
+      for (int lane = 0; lane < LANES; lane++)
+        if (out_valid[lane] && retry_valid[lane] && !out_ready[lane] && !retry_ready[lane])
+          seen_reset_full++;
       rst_core_n = 1'b0;
+      csr_edges_after_core_fall = 0;
+      if (core_pulse_ns > 0.0)
+        -> core_pulse_start;
       core_resetting = 1;
       core_reset_left = core_reset_request;
       core_reset_request = 0;
@@ -1540,10 +1621,14 @@ module tansy_ecc_tb;
     if (core_resetting) begin
       core_reset_left--;
       if (core_reset_left <= 0) begin
-        rst_core_n = 1'b1;
         core_resetting = 0;
-        core_release_cycle = core_cycle;
-        core_release_time = $realtime;
+        if (core_pulse_ns > 0.0) begin
+          core_release_cycle = core_pulse_rise_cycle;
+        end else begin
+          rst_core_n = 1'b1;
+          core_release_cycle = core_cycle;
+          core_release_time = $realtime;
+        end
         for (int lane = 0; lane < LANES; lane++) begin
           in_valid[lane] = 0;
           write_valid[lane] = 0;
@@ -1554,6 +1639,17 @@ module tansy_ecc_tb;
       end
     end
   endfunction
+
+  // A short core reset pulse rises off the clock grid, while the bench keeps its lanes quiet for the cycles asked.
+  initial begin : core_pulse
+    forever begin
+      @(core_pulse_start);
+      #(core_pulse_ns);
+      rst_core_n = 1'b1;
+      core_pulse_rise_cycle = core_cycle;
+      core_release_time = $realtime;
+    end
+  end
 
   task automatic finish_bench();
     bench_done = 1;
@@ -1635,6 +1731,16 @@ module tansy_ecc_tb;
   int csr_release_cycle = 0;
   int csr_poke = 0;
   bit csr_read_at_core_release = 0;
+  bit csr_fall_seen = 0;
+
+  // an access held on the port across a register reset
+  int csr_hold_start = -1;
+  int csr_hold_fall = -1;
+  int csr_hold_length = 0;
+  bit csr_hold_released = 0;
+  int seen_ack_before_reset = 0;
+  int seen_waiting_at_fall = 0;
+  int seen_ended_at_third = 0;
 
   function automatic bit core_register(logic [11:0] address);
     return address[11:8] == 4'h1 || address[11:8] == 4'h2 || (address & 12'hFFC) == REGISTER_CLEAR;
@@ -1687,6 +1793,21 @@ module tansy_ecc_tb;
     logic [11:0] address = op_address[index] & 12'hFFC;
     bit zero_ok = op_zero_ok[index] || op_epoch[index] != core_reset_epoch || !rst_core_n;
     op_result[index] = value;
+
+    // A core access still waiting when rst_core_n falls ends at the edge after the port's view of the core reset
+    // asserts, the third clk_csr edge after the fall, with read data 0. Only an answer taken before then may
+    // carry a value from before the reset.
+    if (core_register(address) && op_epoch[index] == core_reset_epoch - 1) begin
+      seen_waiting_at_fall++;
+      if (csr_edges_after_core_fall == 3)
+        seen_ended_at_third++;
+      if (csr_edges_after_core_fall > 3)
+        fail($sformatf("core register %03h, waiting when rst_core_n fell, was answered at clk_csr edge %0d after the fall, not by the third",
+                       address, csr_edges_after_core_fall));
+      else if (csr_edges_after_core_fall == 3 && value != 0 && !op_write[index])
+        fail($sformatf("core register %03h, waiting when rst_core_n fell, read %08h at the third clk_csr edge after the fall instead of 0",
+                       address, value));
+    end
     if (op_fast[index] && rst_core_n == 1'b0) begin
       if (csr_cycle - op_start_cycle[index] > 5)
         fail($sformatf("core register %03h was not answered at once during the core reset", address));
@@ -1733,24 +1854,43 @@ module tansy_ecc_tb;
   endfunction
 
   function automatic void csr_step();
+    // The internal reset is high from the second edge after the pin falls until the fourth after it rises, and
+    // csr_ack and csr_rdata are 0 in all of those cycles. The power-up reset has no fall and is judged from the
+    // fourth edge.
+    if ((csr_resetting || csr_cycle <= csr_release_cycle + 3)
+        && csr_cycle >= csr_reset_start + (csr_fall_seen ? 2 : 4) && (csr_ack || csr_rdata != 0))
+      fail($sformatf("csr_ack %0b csr_rdata %08h %0d edges after rst_csr_n fell, within the register reset",
+                     csr_ack, csr_rdata, csr_cycle - csr_reset_start));
+    if (csr_resetting && csr_cycle == csr_reset_start + 1 && csr_ack)
+      seen_ack_before_reset++;
+
+    if (csr_cycle == csr_hold_fall)
+      csr_reset_request = csr_hold_length;
     if (!csr_resetting && csr_reset_request > 0) begin
       rst_csr_n = 1'b0;
+      csr_fall_seen = 1;
       csr_resetting = 1;
       csr_reset_left = csr_reset_request;
       csr_reset_request = 0;
       csr_reset_start = csr_cycle;
-      if (csr_state != 0) begin
-        op_aborted[csr_current] = 1;
-        op_done[csr_current] = 1;
+      if (csr_state != 3) begin
+        if (csr_state != 0) begin
+          op_aborted[csr_current] = 1;
+          op_done[csr_current] = 1;
+        end
+        csr_state = 0;
+        csr_req = 1'b0;
       end
-      csr_state = 0;
-      csr_req = 1'b0;
+    end
+    if (csr_cycle == csr_hold_start) begin
+      csr_start(CSR_OPS);
+      csr_state = 3;
+      csr_hold_released = 0;
     end
 
     if (csr_resetting) begin
-      if (csr_cycle >= csr_reset_start + 4 && csr_ack)
-        fail("csr_ack is high during the register reset");
-      csr_req = 1'b0;
+      if (csr_state != 3)
+        csr_req = 1'b0;
       if (csr_poke != 0 && csr_cycle >= csr_reset_start + 4) begin
         csr_req = 1'b1;
         csr_write = csr_poke == 1;
@@ -1765,6 +1905,8 @@ module tansy_ecc_tb;
       rst_csr_n = 1'b1;
       csr_resetting = 0;
       csr_release_cycle = csr_cycle;
+      if (csr_state == 3)
+        csr_hold_released = 1;
       if (csr_poke == 2) begin
         int index = CSR_OPS;
         op_write[index] = 0;
@@ -1822,6 +1964,29 @@ module tansy_ecc_tb;
           csr_wait = 0;
         end
       end
+      3: begin
+        // The held access ignores csr_ack until the register reset has released, and is then a new access.
+        if (csr_hold_released) begin
+          csr_wait++;
+          if (csr_ack) begin
+            if (csr_cycle <= csr_release_cycle + 4)
+              fail($sformatf("csr_ack rose %0d edges after the register reset pin rose, before its reset released",
+                             csr_cycle - csr_release_cycle));
+            seen_register_reads++;
+            csr_evaluate(csr_current, csr_rdata);
+            csr_req = 1'b0;
+            csr_state = 2;
+            csr_wait = 0;
+            csr_hold_released = 0;
+          end else if (csr_wait > 60) begin
+            fail($sformatf("register %03h, held across the register reset, got no csr_ack within 60 cycles", csr_addr));
+            csr_req = 1'b0;
+            csr_state = 2;
+            csr_wait = 0;
+            csr_hold_released = 0;
+          end
+        end
+      end
       default: begin
         csr_wait++;
         if (!csr_ack) begin
@@ -1839,6 +2004,7 @@ module tansy_ecc_tb;
   initial begin : register_side
     forever begin
       @(posedge clk_csr);
+      csr_edges_after_core_fall++;
       #1.0;
       csr_cycle++;
       csr_step();
@@ -2131,6 +2297,93 @@ module tansy_ecc_tb;
     overflow_burst();
   endtask
 
+  // The lane's oldest slot sent to retry with north ready high, alone and right behind a clean slot that is read
+  // at its merge edge, and then the same with the retry cancelled from the address history, in LOAD, at its
+  // request load and in SENT. The slot must wait for its reread, or leave four edges after the cancel.
+  task automatic head_retries();
+    plan_t plan;
+    logic [7:0] offsets [5] = '{8'd0, 8'd1, 8'd3, 8'd4, 8'd10};
+    int alone = seen_head_retry;
+    int moving = seen_head_retry_moving;
+    int exits = seen_cancel_exit;
+    for (int cancel = 0; cancel <= 5; cancel++)
+      for (int behind = 0; behind < 2; behind++) begin
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (behind == 1) begin
+            plan = base_plan();
+            plan.latency = 8'd0;
+            push_plan(lane, plan);
+          end
+          plan = base_plan();
+          plan.latency = 8'd0;
+          if ((cancel + lane) % 2 == 0)
+            plan.first_errors = 8'(WORD_DOUBLE) << (2 * (cancel % 4));
+          else
+            plan.first_severity = 2'd3;
+          plan.accept_delay = 16'(2 + lane);
+          plan.reread_latency = 8'(cancel % 3);
+          plan.reread_errors = cancel == 0 && lane == 1 ? 8'h0C : 8'h00;
+          if (cancel > 0) begin
+            plan.write_anchor = ANCHOR_LAUNCH;
+            plan.write_offset = offsets[cancel - 1];
+            plan.accept_delay = 16'd6;
+          end
+          push_plan(lane, plan);
+        end
+        drain();
+      end
+    if (seen_head_retry - alone < 2 * 6 || seen_head_retry_moving - moving < 2 * 6)
+      fail($sformatf("the oldest slot went to retry alone %0d times and behind a retiring slot %0d times, the case needs 12 of each",
+                     seen_head_retry - alone, seen_head_retry_moving - moving));
+    if (seen_cancel_exit - exits < 2 * 2 * 5)
+      fail($sformatf("only %0d cancelled oldest slots were timed, the case needs 20", seen_cancel_exit - exits));
+    check_registers();
+  endtask
+
+  // RETRY_DEPTH failing first attempts launched in a row, each in the cycle of its own handshake, with an
+  // allocation in every cycle from the first of them until well after the last address read. Each finds a
+  // free entry, so the address port reads in RETRY_DEPTH cycles in a row, the held allocations peak at
+  // RETRY_DEPTH + 1, and alloc_ready must stay high throughout. The requests are accepted only after the
+  // stream, because the bench allocates nothing in a cycle that accepts one.
+  task automatic address_read_burst();
+    plan_t plan;
+    int count = 2 * retry_depth + 4;
+    int overflows;
+    drain();
+    overflows = seen_events[COUNT_OVERFLOW];
+    for (int lane = 0; lane < LANES; lane++) begin
+      burst_first[lane] = alloc_seq[lane];
+      burst_last[lane] = alloc_seq[lane] + count - 1;
+      burst_held_peak[lane] = 0;
+      burst_read_peak[lane] = 0;
+      for (int i = 0; i < count; i++) begin
+        plan = base_plan();
+        plan.latency = 8'd0;
+        if (i < retry_depth) begin
+          if ((i + lane) % 2 == 0)
+            plan.first_errors = 8'(WORD_DOUBLE) << (2 * (i % 4));
+          else
+            plan.first_severity = 2'd3;
+          plan.accept_delay = 16'(count + 8);
+          plan.reread_latency = 8'(i % 3);
+          plan.reread_errors = i % 3 == 1 ? corrected_pattern() : 8'h00;
+        end
+        push_plan(lane, plan);
+      end
+    end
+    drain();
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (burst_held_peak[lane] != retry_depth + 1 || burst_read_peak[lane] != retry_depth)
+        fail($sformatf("lane %0d burst held at most %0d allocations with %0d address reads in a row, the case needs %0d and %0d",
+                       lane, burst_held_peak[lane], burst_read_peak[lane], retry_depth + 1, retry_depth));
+      burst_first[lane] = -1;
+      burst_last[lane] = -2;
+    end
+    if (seen_events[COUNT_OVERFLOW] != overflows)
+      fail("the address read burst overflowed the retry table");
+    check_registers();
+  endtask
+
   task automatic test_retry();
     plan_t plan;
     logic [7:0] patterns [8] = '{8'h00, 8'h01, 8'h08, 8'h00, 8'h00, 8'h30, 8'h00, 8'hC3};
@@ -2154,6 +2407,8 @@ module tansy_ecc_tb;
     end
     drain();
     check_registers();
+    head_retries();
+    address_read_burst();
     start_traffic(30, 20);
     for (int lane = 0; lane < LANES; lane++) begin
       ready_mode[lane] = READY_RANDOM;
@@ -2609,6 +2864,61 @@ module tansy_ecc_tb;
     check_registers();
   endtask
 
+  // Core reset pulses of 1 ns while a core read or a CLEAR waits in the crossing, at offsets from csr_req rising
+  // to past its acknowledge. The request is still high when the core leaves reset and must never be served after
+  // the pulse. The access ends by the third clk_csr edge after the fall, counts made after the pulse survive the
+  // CLEAR, and the next read of the lane gives its count from after the pulse.
+  task automatic core_pulses_on_waiting_access();
+    logic [31:0] value;
+    int index;
+    int epoch;
+    int tries;
+    int lane;
+    int waiting = seen_waiting_at_fall;
+    int ended = seen_ended_at_third;
+    for (int kind = 0; kind < 2; kind++)
+      for (int offset = 0; offset <= 16; offset += 2) begin
+        lane = (offset / 2 + kind) % 2;
+        poll_off();
+        wait_core(40);
+        if (kind == 0)
+          index = csr_push(0, lane_register(lane, COUNT_CLEAN), 0, CHECK_COUNTER, 0);
+        else
+          index = csr_push(1, REGISTER_CLEAR, 32'h3, CHECK_NONE, 0);
+        while (!op_done[index] && !(csr_state == 1 && csr_current == index))
+          @(posedge clk_core);
+        wait_core(offset);
+        epoch = core_reset_epoch;
+        core_pulse_ns = 1.0;
+        core_reset_request = 3;
+        while (core_reset_epoch == epoch)
+          @(posedge clk_core);
+        csr_wait_op(index);
+        while (core_resetting)
+          @(posedge clk_core);
+        core_pulse_ns = 0.0;
+
+        tries = 0;
+        value = 0;
+        while (!value[0] && tries < 20) begin
+          csr_read(REGISTER_STATUS, CHECK_STATUS, 0, value);
+          tries++;
+        end
+        if (!value[0])
+          fail("STATUS bit 0 did not return after a 1 ns core reset pulse");
+        wait_core(150);
+        csr_read(lane_register(lane, COUNT_CLEAN), CHECK_COUNTER, 0, value);
+        if (kind == 1) begin
+          drain();
+          check_registers();
+          start_traffic(40, 35);
+        end
+      end
+    if (seen_waiting_at_fall - waiting < 12 || seen_ended_at_third - ended < 6)
+      fail($sformatf("%0d pulses met a waiting access and %0d of those ended it at the third edge, the case needs 12 and 6",
+                     seen_waiting_at_fall - waiting, seen_ended_at_third - ended));
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] value;
     int tries;
@@ -2626,6 +2936,18 @@ module tansy_ecc_tb;
     wait_core(1500);
     poll_off();
 
+    // North ready and retry ready are held low until the output register and the retry request are full on
+    // both lanes, and the reset pin then falls with them still low.
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_low_until[lane] = core_cycle + 2000;
+      retry_hold[lane] = 1;
+    end
+    tries = 0;
+    while (!(out_valid[0] && retry_valid[0] && out_valid[1] && retry_valid[1]) && tries < 1000) begin
+      @(posedge clk_core);
+      tries++;
+    end
+
     // a core read in flight when the reset pin falls
     void'(csr_push(0, lane_register(0, COUNT_CLEAN), 0, CHECK_COUNTER, 0));
     @(posedge clk_csr);
@@ -2635,6 +2957,12 @@ module tansy_ecc_tb;
     core_reset_request = 320;
     while (!core_resetting)
       @(posedge clk_core);
+    if (seen_reset_full < 2)
+      fail("the core reset fell without both lanes holding a sector and a retry request against low ready");
+    for (int lane = 0; lane < LANES; lane++) begin
+      ready_low_until[lane] = 0;
+      retry_hold[lane] = 0;
+    end
     wait_core(30);
     for (int i = 0; i < 6; i++) begin
       void'(csr_push(0, lane_register(i % 2, i), 0, CHECK_COUNTER, 0));
@@ -2672,9 +3000,42 @@ module tansy_ecc_tb;
       @(posedge clk_core);
     csr_poll = 1;
     wait_core(1200);
+    core_pulses_on_waiting_access();
     poll_off();
     drain();
     check_registers();
+  endtask
+
+  // An access held on the port across a register reset, with csr_req rising from two cycles before the pin falls
+  // to two cycles after it. csr_ack and csr_rdata must be 0 from the second edge after the fall, also where the
+  // access was being acknowledged, and the held access is then served as a new one. SCRATCH reads 0 by then,
+  // and a core register reads 0 because STATUS bit 0 sets only at that edge.
+  task automatic held_access_resets();
+    int acked = seen_ack_before_reset;
+    for (int phase = -2; phase <= 2; phase++)
+      for (int a = 0; a < 3; a++) begin
+        int base;
+        csr_store(REGISTER_SCRATCH, 32'h5CA70000 + 32'(16 * phase + a));
+        csr_idle();
+        op_write[CSR_OPS] = 0;
+        op_address[CSR_OPS] = a == 0 ? REGISTER_ID : (a == 1 ? REGISTER_SCRATCH : lane_register(1, COUNT_CLEAN));
+        op_wdata[CSR_OPS] = 0;
+        op_kind[CSR_OPS] = CHECK_EXACT;
+        op_expected[CSR_OPS] = a == 0 ? {16'h7A5E, 8'h01, 8'(retry_depth)} : 32'h0;
+        op_done[CSR_OPS] = 0;
+        op_aborted[CSR_OPS] = 0;
+        base = csr_cycle + 2;
+        csr_hold_length = 5 + a;
+        csr_hold_start = phase >= 0 ? base : base - phase;
+        csr_hold_fall = phase >= 0 ? base + phase : base;
+        csr_wait_op(CSR_OPS);
+        csr_hold_start = -1;
+        csr_hold_fall = -1;
+      end
+    if (seen_ack_before_reset - acked < 6)
+      fail($sformatf("csr_ack was high in the cycle before the register reset only %0d times, the case needs 6",
+                     seen_ack_before_reset - acked));
+    csr_check(REGISTER_ID, {16'h7A5E, 8'h01, 8'(retry_depth)});
   endtask
 
   task automatic test_reset_csr();
@@ -2723,6 +3084,7 @@ module tansy_ecc_tb;
     csr_poke = 0;
     csr_idle();
     csr_check(REGISTER_SCRATCH, 0);
+    held_access_resets();
 
     // a reset with a core read queued for the first cycle after it
     void'(csr_push(0, lane_register(1, COUNT_CLEAN), 0, CHECK_COUNTER, 0));
@@ -2981,6 +3343,10 @@ module tansy_ecc_tb;
              seen_wrap_stall, seen_alloc_checks, seen_head_latency);
     $display("note: cancelled slots timed as the oldest %0d, slots allocated again three cycles after a dropped reread %0d",
              seen_cancel_exit, seen_drop_realloc);
+    $display("note: oldest slots sent to retry %0d alone and %0d behind a retiring slot, csr_ack high as the register reset fell %0d",
+             seen_head_retry, seen_head_retry_moving, seen_ack_before_reset);
+    $display("note: core accesses waiting as rst_core_n fell %0d, ended with 0 at the third clk_csr edge %0d",
+             seen_waiting_at_fall, seen_ended_at_third);
     $display("FIGURE cycles %0d", core_cycle);
     finish_bench();
   end
