@@ -155,6 +155,11 @@ bench:
 # What CI runs on every landing
 test: bench flow early check-reset
 
+# The whole sign-off of the level, from a clean checkout to GDS, with our own checks
+.PHONY: signoff
+signoff: gds check-reset check-scan check-targets
+	signoff run signoff/tansy_ecc.toml -j $(NUM_CORES) --out build/signoff/tansy_ecc
+
 # Own checks of what the sign-off command doesn't judge
 .PHONY: check-reset check-scan check-targets check-selftest
 

@@ -1,5 +1,7 @@
 include = ["signoff/tansy_ecc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
+# 66,000 cells and 22 macros: equivalence and gate-level runs need more than the default time-outs.
+patience = 2
 
 [files]
 synth = "build/flow/synth/tansy_ecc.v"
