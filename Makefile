@@ -150,7 +150,7 @@ model:
 	MODEL_BUILD=$(CURDIR)/build/model sh model/run_models.sh
 
 bench:
-	signoff run signoff/tansy_ecc.toml --only lock,design,bench,mutants --out build/signoff-bench
+	signoff run signoff/tansy_ecc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # What CI runs on every landing
 test: bench flow early check-reset
