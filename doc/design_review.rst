@@ -105,8 +105,8 @@ that covers it.
      - serious
      - Columns 0 and 1, and 2 and 3, are mirrored pairs sharing one channel
        (65.8 um for five columns). Lane 0's address macro and retry table sit
-       above the keep-out. At the synthesized 230.58 x 115.29 um die lane 0
-       has 69.17 um, 3.4 um to spare.
+       above the keep-out. At the synthesized 232.20 x 116.10 um die of the
+       frozen RTL lane 0 has 69.66 um, 3.9 um to spare.
      - CI floorplan check, first placement's congestion map
    * - S1
      - The check matrix was left open, so the write-path encoder and the

@@ -87,7 +87,7 @@ Pin order
 
 South and north edges are listed west to east, and west and east edges south
 to north, each bus with its lowest bit first. No pins lie along the keep-out,
-which takes the first 46.1 um (W/5 of the 230.58 um die) of the south edge
+which takes the first 46.4 um (W/5 of the 232.20 um die) of the south edge
 from the west corner and of the west edge from the south corner.
 
 .. list-table::
@@ -197,6 +197,6 @@ block is built to a static IR drop limit of 3% per rail on its own. The chip
 grid's drop adds to it, so the chip's budget for this block must leave room
 for both.
 
-The southwest keep-out, a W/5 square (46.1 um on a side), holds
+The southwest keep-out, a W/5 square (46.4 um on a side), holds
 the channel's process and thermal monitor. It is free of cells and of routing
 on M1 to M7.

@@ -607,9 +607,9 @@ than the table has entries, so a deeper table carries longer error bursts
 without overflow. The first synthesis of the whole block gave 32,528 cells at
 depth 8 and 39,393 at depth 16 (22 of them macros), both under the planned
 48,000. We set 16, the deepest allowed and the nearer of the two to the
-planned size. The runs record keeps both syntheses. At depth 16 the ID
-register reads ``0x7A5E0110``, and the address queue has 19 places (see
-Address store).
+planned size, and the frozen RTL comes to 40,017 cells at that depth. The
+runs record keeps both syntheses. At depth 16 the ID register reads
+``0x7A5E0110``, and the address queue has 19 places (see Address store).
 
 Address store
 -------------
@@ -747,9 +747,9 @@ keep-out of side 0.4H, the area is
 
 and H is rounded to whole rows of 0.27 um. The floorplan script solves this
 equation from the synthesized netlist. The plan started from an estimate of
-about 48,000 cells. The figures below come from the first synthesis at
-``RETRY_DEPTH`` = 16 (39,393 cells, 22 of them macros), which the runs record
-keeps, and the flow's floorplan report gives the same die.
+about 48,000 cells. The figures below come from the synthesis of the frozen
+RTL at ``RETRY_DEPTH`` = 16 (40,017 cells, 22 of them macros), and the runs
+record keeps that run. The flow's floorplan report gives the same die.
 
 .. list-table::
    :header-rows: 1
@@ -757,22 +757,22 @@ keeps, and the flow's floorplan report gives the same die.
 
    * - item
      - value
-   * - standard cells, first synthesis
-     - 39,371 cells, 5,704.3 um\ :sup:`2` (0.145 um\ :sup:`2` a cell)
+   * - standard cells, frozen RTL
+     - 39,995 cells, 5,840.0 um\ :sup:`2` (0.146 um\ :sup:`2` a cell)
    * - ``fakeregfile_128x64``, 8.36 x 33.6 um
      - 20 x 280.9 = 5,618 um\ :sup:`2`
    * - ``fakeram7_256x34``, 8.93 x 42.0 um
      - 2 x 375.1 = 750 um\ :sup:`2`
    * - area needed at 52%
-     - (5,704 + 6,368) / 0.52 = 23,216 um\ :sup:`2`
+     - (5,840 + 6,368) / 0.52 = 23,477 um\ :sup:`2`
    * - die
-     - H = 115.39, rounded to 427 rows, so 230.58 x 115.29 um
+     - H = 116.02, rounded to 430 rows, so 232.20 x 116.10 um
    * - keep-out
-     - W/5 = 46.12 um square
+     - W/5 = 46.44 um square
    * - core less keep-out
-     - 226.26 x 110.97 - 43.96\ :sup:`2` = 23,176 um\ :sup:`2`, 52.09%
+     - 227.88 x 111.78 - 44.28\ :sup:`2` = 23,512 um\ :sup:`2`, 51.92%
 
-The cells take 34% of the core area left for them (16,808 um\ :sup:`2`),
+The cells take 34% of the core area left for them (17,144 um\ :sup:`2`),
 which leaves room for the wide XOR trees. At this synthesis 13.0% of the
 cells are SLVT.
 
@@ -789,10 +789,10 @@ buffer macros form five columns of two (row 0 south, row 1 north) in a middle
 band. Column ``c`` sits over the south pins of word ``c``, so the path from the
 decoders to the macros runs straight north.
 
-Lane 0 has 115.29 - 46.12 = 69.17 um between the keep-out and the centre
+Lane 0 has 116.10 - 46.44 = 69.66 um between the keep-out and the centre
 line. Five columns of 8.36 um, each with its own 8 um channel, would take
 5 x 16.36 = 81.8 um, and 90.7 um with the address macro. Columns placed over
-the keep-out would end 115.29 - 46.12 - 67.2 = 2.0 um from the north edge,
+the keep-out would end 116.10 - 46.44 - 67.2 = 2.5 um from the north edge,
 too little for the output registers and skid entries of 270 bits each. We
 therefore mirror columns 0 and 1, and 2 and 3, in pairs (MY and R0) whose pins
 face one 8 um channel between them. Column 4 stays R0 and has its own channel
@@ -811,26 +811,26 @@ to the west.
    * - channel and column 4
      - 16.36 um
    * - five columns, three channels
-     - 65.8 um, 3.4 um under the 69.17 um
+     - 65.8 um, 3.9 um under the 69.66 um
    * - two rows deep
      - 2 x 33.6 = 67.2 um
 
 The channels hold pin access, write drivers and the read select. The columns
 are centred in the space east of the keep-out. The stack of 67.2 um is centred
-in the height, which leaves (115.29 - 67.2) / 2 = 24.0 um below for the
-ingress registers and decoders (I1 to D3) and 24.0 um above for the retire
+in the height, which leaves (116.10 - 67.2) / 2 = 24.45 um below for the
+ingress registers and decoders (I1 to D3) and 24.45 um above for the retire
 logic and the output registers (R5, R6).
 
 Lane 0's ``fakeram7_256x34`` and its retry table sit above the keep-out by
 the ``sched0_`` pins, one channel in from the west core edge. Lane 1's
 ``fakeram7_256x34`` sits one channel east of the centre line with its top
-level with the top of row 1, and lane 1's columns are centred in the 96.2 um
+level with the top of row 1, and lane 1's columns are centred in the 97.0 um
 between that macro's east side and the east core edge. The register port sits
 in the space east of lane 1's columns, by its pins. If a smaller netlist makes
 lane 0 too narrow, the script narrows the channels, and below 4 um it stops.
 
 The macros are placed at these lower-left corners (um). Row 0 of the buffer
-is at y = 24.048 and row 1 at y = 57.648 in both lanes.
+is at y = 24.480 and row 1 at y = 58.080 in both lanes.
 
 .. list-table::
    :header-rows: 1
@@ -841,28 +841,28 @@ is at y = 24.048 and row 1 at y = 57.648 in both lanes.
      - lane 1
      - orientation
    * - column 0
-     - x = 47.803
-     - x = 147.420
+     - x = 48.370
+     - x = 148.635
      - MY
    * - column 1
-     - x = 64.163
-     - x = 163.780
+     - x = 64.730
+     - x = 164.995
      - R0
    * - column 2
-     - x = 72.523
-     - x = 172.140
+     - x = 73.090
+     - x = 173.355
      - MY
    * - column 3
-     - x = 88.883
-     - x = 188.500
+     - x = 89.450
+     - x = 189.715
      - R0
    * - column 4
-     - x = 105.243
-     - x = 204.860
+     - x = 105.810
+     - x = 206.075
      - R0
    * - ``fakeram7_256x34``
-     - (10.160, 48.288)
-     - (123.290, 49.248)
+     - (10.160, 48.624)
+     - (124.100, 49.680)
      - R0
 
 Pins
@@ -895,7 +895,7 @@ column 4.
      - ``sched0_`` in the lower half above the keep-out, ``sched1_`` in the
        upper half
      - 246
-     - 123 pins in 32.4 um, 0.26 um (5.5 tracks)
+     - 123 pins in 32.7 um, 0.27 um (5.5 tracks)
    * - east
      - ``csr_``, clock, reset and test pins
      - 99
@@ -1209,3 +1209,48 @@ address, and writes go to A.
 Both R2 counterexamples have the mechanism of design review case R2, where
 the write comes in cycle 2 and the cancel would land at the reread's M4 edge.
 That write is among the runs of the first row.
+
+RTL freeze
+==========
+
+The RTL was frozen at commit ``ea1be15``, whose changes gave the address
+write queue its ``RETRY_DEPTH`` + 3 places and hold ``csr_ack`` low in every
+reset cycle. From then on the RTL changes only for a reason that a report, a
+row of the design review or a failing test gives, and the change order is
+applied as an ECO that leaves the frozen RTL as it is.
+
+The frozen RTL also fixes the outline. Its synthesis gives 39,995 standard
+cells of 5,840.0 um\ :sup:`2` and 22 macros of 6,368.0 um\ :sup:`2`, from
+which the floorplan script solves the outline equation (see Outline). The
+core lies 2.16 um inside the die on every side, and the keep-out covers the
+core's southwest corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 50 24
+
+   * - item
+     - computation
+     - result (um\ :sup:`2`)
+   * - die
+     - 232.20 x 116.10 um (430 rows)
+     - 26,958.4
+   * - core
+     - (232.20 - 4.32) x (116.10 - 4.32) = 227.88 x 111.78 um
+     - 25,472.4
+   * - keep-out in the core
+     - (232.20 / 5 - 2.16)\ :sup:`2` = 44.28\ :sup:`2`
+     - 1,960.7
+   * - core less keep-out
+     - 25,472.4 - 1,960.7
+     - 23,511.7
+   * - cells and macros
+     - 5,840.0 + 6,368.0
+     - 12,208.0
+   * - starting utilization
+     - 12,208.0 / 23,511.7
+     - 51.92%
+
+The height is rounded up from 116.02 um to whole rows, so the starting
+utilization lands just under the 52% target. The floorplan report gives the
+same 51.92%.

@@ -2,8 +2,9 @@
 03: first route, and what it showed
 =======================================
 
-This run took the RTL of ``b0dbd87`` (before the write-queue change of
-``ea1be15``) through scan stitching, the clock tree, routing and GDS in a
+This run took the RTL as it stood while the write-queue change of
+``ea1be15`` was being written (the exact source was not recorded, and its
+9,142 flops equal the frozen RTL's) through scan stitching, the clock tree, routing and GDS in a
 build folder of its own (8 threads), then ran the sign-off command's layout
 and timing groups on it.
 

@@ -43,9 +43,9 @@ standard-cell area after placement, taps, ties and buffers included.
      - not run
      - 7,066
    * - :doc:`03_first_route`
-     - ``b0dbd87``, RETRY_DEPTH 16
+     - during ``ea1be15``, not recorded
      - detailed route
-     - 39,371
+     - not recorded
      - +17.5 (extracted)
      - 0
      - +5.9 at FF
