@@ -870,9 +870,13 @@ Pins
 
 Pins on the south and north edges use M5 and those on the west and east edges
 use M4, both at a 0.048 um pitch. Each word's pins (72 south, 64 north) are
-spread over its column and half of the channel beside it, which is at least
-12.36 um, or 0.17 um (3.6 tracks) per pin. The remaining lane pins lie over
-column 4.
+spread over its column and half a channel on each side. Columns 1 and 2
+touch, so the ranges of words 1 and 2 overlap by 8 um, and there the two
+words' pins interleave on neighbouring tracks (0.048 um apart). Elsewhere a
+word has at least 12.36 um, or 0.17 um (3.6 tracks) per pin. The remaining
+lane pins lie over column 4. The overlap routes without violations in run
+03, but it crowds M5 over the pair, and a later floorplan should give each
+word only the half channel on its own pin side.
 
 .. list-table::
    :header-rows: 1
@@ -886,11 +890,11 @@ column 4.
      - ``in0_`` under lane 0's columns, ``clk_core`` and ``rst_core_n`` at
        the centre, ``in1_`` under lane 1's columns
      - 600
-     - 0.17 um at the densest
+     - 0.048 um where words 1 and 2 overlap, else 0.17 um
    * - north
      - ``out0_`` over lane 0's columns, ``out1_`` over lane 1's
      - 544
-     - 0.19 um at the densest
+     - 0.048 um where words 1 and 2 overlap, else 0.19 um
    * - west
      - ``sched0_`` in the lower half above the keep-out, ``sched1_`` in the
        upper half
