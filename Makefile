@@ -129,6 +129,7 @@ $(FINAL)/tansy_ecc.gds: $(FINAL)/tansy_ecc.odb
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 	@if grep -E 'Cannot determine routing layers for via|not found in LEF' $(LOGS)/6_gds.log; then rm $@; exit 1; fi
+	klayout -zz -rd gds=$@ -rd picture=$(FLOW_REPORTS)/6_final.png -rd width=1000 -r flow/scripts/layout_picture.py
 
 # Floorplan targets on the placed database
 floorplan-check: $(FLOW_BUILD)/4_place.odb
