@@ -167,11 +167,11 @@ signoff: gds check-reset check-scan check-targets
 check-reset:
 	tests/reset_x.sh
 
-check-scan:
+check-scan: $(FINAL)/tansy_ecc.odb
 	tests/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.tsv
 
-check-targets:
-	tests/targets.sh $(FLOW_BUILD)
+check-targets: $(FINAL)/tansy_ecc.odb
+	tests/targets.sh $(FLOW_BUILD) $<
 
 # Each own check once on a bad input, to show that it can fail
 check-selftest:

@@ -38,4 +38,4 @@ Every group had its cause in the RTL, not in placement:
   macro's output.
 
 Congestion was low (M3 at 29%, no overflow), so the floorplan stayed as it
-was. The fixes went into run :doc:`02_depth16_placement`.
+was. The fixes went into run `02_depth16_placement <02_depth16_placement.rst>`_.

@@ -2,7 +2,7 @@
 02: RETRY_DEPTH 16 and the lane timing fixes
 =================================================
 
-The first synthesis (run :doc:`01_first_placement`) counted 32,506 cells at
+The first synthesis (run `01_first_placement <01_first_placement.rst>`_) counted 32,506 cells at
 RETRY_DEPTH 8, against the plan's 48,000. At 16, the largest depth allowed,
 the count is 39,371 (36,472 without buffers and ties), so we set the default
 to 16. That adds 1,646 flops and 50 clock gates, mostly in the retry entries

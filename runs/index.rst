@@ -22,7 +22,7 @@ standard-cell area after placement, taps, ties and buffers included.
      - overflow
      - DRC
      - area (um2)
-   * - :doc:`01_first_placement`
+   * - `01_first_placement <01_first_placement.rst>`_
      - ``a095502``, RETRY_DEPTH 8
      - placement
      - 32,506
@@ -32,7 +32,7 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - not run
      - 5,848
-   * - :doc:`02_depth16_placement`
+   * - `02_depth16_placement <02_depth16_placement.rst>`_
      - ``e0e7932``, RETRY_DEPTH 16
      - placement
      - 39,371
@@ -42,7 +42,7 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - not run
      - 7,066
-   * - :doc:`03_first_route`
+   * - `03_first_route <03_first_route.rst>`_
      - during ``ea1be15``, not recorded
      - detailed route
      - not recorded
@@ -52,10 +52,14 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,957
+   * - `04_frozen_route <04_frozen_route.rst>`_
+     - ``ea1be15`` (frozen), RETRY_DEPTH 16
+     - GDS, whole sign-off
+     - 39,995
+     - +7.7 (extracted)
+     - 0
+     - +4.2 at FF
+     - 0
+     - 0
+     - 7,971
 
-.. toctree::
-   :hidden:
-
-   01_first_placement
-   02_depth16_placement
-   03_first_route
