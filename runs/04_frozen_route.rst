@@ -56,3 +56,44 @@ inverted, as the chain file lists.
 
 .. image:: 04_route.png
    :width: 100%
+
+Sign-off
+========
+
+The whole sign-off command ran on this GDS in both modes at SS, TT and FF
+(``build/signoff/tansy_ecc``, 10 threads, about 13 minutes). It passed 24
+checks, among them gatesim (24 runs on both netlists), equiv and rtl, lvs,
+drc, routing, grid, crossings, clocks, power and goals (68 GB/s, latency 7).
+It failed these items, which now stand in ``signoff/pending``:
+
+.. code-block:: text
+
+   electrical  slew/func/SS: 1 pins over; worst lane1.taken_address[10]$_DFF_P_/D 0.3292 ns (at most 0.32)
+   slack       hold/func/FF: -0.002327 ns (at least 0), sched1_alloc_addr[24] to lane1.taken_address[24]$_DFF_P_/D
+   ir          drop/VDD: 15.085 % (at most 3), 95 mV at lane0.completion_buffer.bank[1].col[2].macro.macro (77.27, 75.024)
+   ir          drop/VSS: 15.28 % (at most 3), 96.3 mV at lane1.completion_buffer.bank[1].col[1].macro.macro (169.175, 74.64)
+   record      runs/signoff.csv has no row for tansy_ecc
+
+The slew and hold items come from one place. Lane 1's allocation pins sit on
+the west edge above the keep-out while its allocation register is in the east
+half, so those nets cross lane 0, and the route stage's repair left one of
+them 9 ps over the slew limit and another 2 ps short of hold at FF. Both are
+small enough for a scripted closure stage on the routed database.
+
+The IR drop is the real miss. The figures, read from the tool's voltage map:
+
+- The drop starts at the feed points. Cells right beside an M9 source sit 30
+  mV low, which is the resistance of the via stack from M9 down to the M1
+  rails (V1 to V3 at 17.2 ohm a cut, and few cuts on the 0.12 um M5 straps).
+- Along the straps it grows to 95 mV at mid-height, where the buffer macros
+  are. Each 1.6 um M9 strap carries about 27 mA over 55 um.
+- 165 of the 184 mW are the macros. The tool takes each register file's
+  Liberty power (5.85 mW, from the platform's placeholder view) and adds the
+  specification's 2 mW on top, where the specification takes 2 mW as the
+  macro's whole power. The standard cells draw 19 mW.
+
+Even at 2 mW a macro the grid would miss 3%. The next grid needs wider M8 and
+M9 straps, wider M5 and M6 straps with more cuts down to the rails, and
+straps over the macros' supply pins at a finer pitch.
+
+Not run here: the change order, which has no configuration yet.
