@@ -92,7 +92,8 @@ The IR drop is the real miss. The figures, read from the tool's voltage map:
   specification's 2 mW on top, where the specification takes 2 mW as the
   macro's whole power. The standard cells draw 19 mW.
 
-Even at 2 mW a macro the grid would miss 3%. The next grid needs wider M8 and
+Scaling the drop with the current, a macro at 2 mW would still leave about
+5%, an estimate that no run has checked. The next grid needs wider M8 and
 M9 straps, wider M5 and M6 straps with more cuts down to the rails, and
 straps over the macros' supply pins at a finer pitch.
 
