@@ -154,7 +154,7 @@ bench:
 	signoff run signoff/tansy_ecc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # What CI runs on every landing
-test: bench flow early check-reset
+test: bench flow early check-placed check-reset
 
 # The whole sign-off of the level, from a clean checkout to GDS, with our own checks
 .PHONY: signoff
@@ -162,7 +162,7 @@ signoff: gds check-reset check-scan check-targets
 	signoff run signoff/tansy_ecc.toml -j $(NUM_CORES) --out build/signoff/tansy_ecc
 
 # Own checks of what the sign-off command doesn't judge
-.PHONY: check-reset check-scan check-targets check-selftest
+.PHONY: check-reset check-scan check-targets check-placed check-selftest
 
 check-reset:
 	tests/reset_x.sh
@@ -171,6 +171,10 @@ check-scan: $(FINAL)/tansy_ecc.odb
 	tests/scan_shift.sh $(FLOW_BUILD)/6_final.v $(FLOW_BUILD)/reports/scan_chains.tsv
 
 check-targets: $(FINAL)/tansy_ecc.odb
+	tests/targets.sh $(FLOW_BUILD) $<
+
+# The same targets on the placed database, chains included, for CI
+check-placed: $(FLOW_BUILD)/4_place.odb
 	tests/targets.sh $(FLOW_BUILD) $<
 
 # Each own check once on a bad input, to show that it can fail
