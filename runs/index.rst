@@ -62,4 +62,13 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,971
-
+   * - `05_grid_study <05_grid_study.rst>`_
+     - ``ea1be15`` (frozen)
+     - grid variants on run 04's routed database, IR only
+     - 39,995
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 7,971
