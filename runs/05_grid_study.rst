@@ -66,6 +66,18 @@ points and takes twice the M5 to M7 tracks of run 04's grid. Its power-grid
 stage ran clean on the floorplan database (``check_power_grid`` passed, every
 macro has its M4 vias) and gives 814 feed points.
 
+The last row's straps, as ``add_pdn_stripe`` options (the via connects stay
+as they are):
+
+.. code-block:: text
+
+   core   M5 -width 0.216 -spacing 0.072 -pitch 2.7  -offset 0.3
+   core   M6 -width 0.544 -spacing 0.096 -pitch 5.4  -offset 0.513
+   core   M7 -width 0.544 -spacing 2.156 -pitch 5.4  -offset 1.35
+   core   M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 2.0
+   core   M9 -width 0.48  -spacing 0.08  -pitch 1.12 -offset 0.5
+   macros M5 -width 0.12  -spacing 0.072 -pitch 1.08 -offset 0.3
+
 Not checked: whether the signals still route with 15 to 18% of M5 to M7
 taken, the DRC of the new straps (M8 at its maximum width), and whether the
 chip grid lands on every M9 strap end as the analysis assumes. The grid change
