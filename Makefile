@@ -45,7 +45,7 @@ BACKEND_SETTINGS := $(DONT_USE_CELLS) $(NUM_CORES) $(MIN_ROUTING_LAYER) $(MAX_RO
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FINAL := $(FLOW_BUILD)/final
 
-.PHONY: flow synth floorplan pdn place cts route fix final gds floorplan-check early clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts route final gds floorplan-check early clean-flow FORCE
 
 flow: place floorplan-check
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -54,7 +54,6 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
-fix: $(FLOW_BUILD)/6_fix.odb
 final: $(FLOW_BUILD)/final/tansy_ecc.odb
 gds: $(FLOW_BUILD)/final/tansy_ecc.gds
 
@@ -107,18 +106,11 @@ $(STAMPS)/6_route.sha: $(FLOW_BUILD)/5_cts.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 	$(call timed,6_route,INPUT_DB=$(FLOW_BUILD)/5_cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/route.tcl)
 
-# Closing repair on extracted parasitics
-$(STAMPS)/6_fix.sha: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call hash_stamp,$< flow/scripts/fix.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
-
-$(FLOW_BUILD)/6_fix.odb: $(STAMPS)/6_fix.sha
-	$(call timed,6_fix,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/fix.tcl)
-
-$(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_fix.odb FORCE
+$(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_route.odb FORCE
 	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),)
 
 $(FINAL)/tansy_ecc.odb: $(STAMPS)/6_final.sha
-	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_fix.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
+	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
 	  $(OPENROAD) flow/scripts/final.tcl)
 	$(call timed,6_final_clock,INPUT_DB=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL)/tansy_ecc.spef \
 	  CLOCK_REPORT=$(FLOW_REPORTS)/6_final_clock.txt $(OPENROAD) flow/scripts/clock_report.tcl)

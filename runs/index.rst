@@ -72,3 +72,13 @@ standard-cell area after placement, taps, ties and buffers included.
      - not run
      - not run
      - 7,971
+   * - `06_closure_attempt <06_closure_attempt.rst>`_
+     - ``ea1be15`` (frozen)
+     - closure repair on run 04's routed database, detailed route failed
+     - 39,995
+     - not routed
+     - not routed
+     - +15.0 at FF (estimate)
+     - 0
+     - not routed
+     - not routed
