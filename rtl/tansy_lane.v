@@ -355,6 +355,8 @@ module tansy_lane #(
 
     tansy_completion_buffer completion_buffer (
         .clk          (clk),
+        .reset        (reset),
+        .scan_en      (scan_en),
         .write_enable (d3_valid),
         .write_slot   (d3_slot),
         .write_data   (d3_data),

@@ -1,6 +1,7 @@
-// Completion buffer macro, one clock for both ports
+// Completion buffer macro, with a gated clock for each port
 module tansy_regfile_128x64 (
-  input  wire        clock,
+  input  wire        write_clock,
+  input  wire        read_clock,
   input  wire        write_enable,
   input  wire [6:0]  write_address,
   input  wire [63:0] write_data,
@@ -10,12 +11,12 @@ module tansy_regfile_128x64 (
 );
 
   fakeregfile_128x64 macro (
-    .wclk(clock),
+    .wclk(write_clock),
     .wen_in(write_enable),
     .waddr_in(write_address),
     .wdata_in(write_data),
     .wmask_in({64{1'b1}}),
-    .rclk(clock),
+    .rclk(read_clock),
     .ren_in(read_enable),
     .raddr_in(read_address),
     .rdata_out(read_data)

@@ -1,7 +1,7 @@
 # tansy-ecc limits, from the specification's targets
 kind = "block"
 kit = "asap7"
-cells = 96000                      # ceiling: twice the planned 48,000
+cells = 80000                      # ceiling: twice the plan of 40,000 cells at RETRY_DEPTH 16
 
 [limits]
 ir_drop_pct = 3
@@ -12,6 +12,7 @@ top_supply_layer = "M9"
 
 [power]
 corner = "SS"
+# Added to what each macro's own Liberty view draws, so every macro counts at no less than these figures.
 macro_mw = { fakeregfile_128x64 = 2.0, fakeram7_256x34 = 1.0 }
 
 # clocks, by mode
@@ -33,17 +34,17 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
 
-# port budgets, by edge
+# port budgets, by edge; the specification gives them for every mode
 [[timing.port]]
 name = "in*"                       # south, ingress lanes
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
 name = "sched*"                    # west, scheduler
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.375]
 output_ns = [0.0, 0.425]
 driver = "BUFx2_ASAP7_75t_R"
@@ -51,7 +52,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "out*"                      # north, L2 crossbar
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.515]
 output_ns = [0.0, 0.515]
 driver = "BUFx2_ASAP7_75t_R"
@@ -59,17 +60,21 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "csr*"                      # east, register port on clk_csr
-modes = ["func"]
+modes = ["func", "shift"]
 input_ns = [0.0, 2.0]
 output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = "scan*"                     # east, scan shift
+name = "scan*"                     # east, scan shift; timed in shift only
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan*"                     # scan pins are driven and loaded in every mode
+modes = ["func", "shift"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -92,3 +97,8 @@ min = 68.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 8
+
+# outline at RTL freeze: 232.20 x 116.10 um, 2:1 at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 26959
