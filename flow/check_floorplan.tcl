@@ -36,8 +36,8 @@ set height [$die dy]
 set keepout [expr {round($width / 5.0)}]
 
 # Settings
-result "settings: aspect" [expr {[setting OUTLINE_ASPECT] == 2}] "OUTLINE_ASPECT [setting OUTLINE_ASPECT]"
-result "settings: utilization" [expr {[setting CORE_UTILIZATION] == 52}] "CORE_UTILIZATION [setting CORE_UTILIZATION]"
+result "settings: outline" [expr {[setting DIE_WIDTH] == 232.20 && [setting DIE_HEIGHT] == 116.10}] \
+    "DIE_WIDTH [setting DIE_WIDTH], DIE_HEIGHT [setting DIE_HEIGHT]"
 result "settings: keep-out" [expr {[setting KEEPOUT_FRACTION] == 0.2 && [setting KEEPOUT_LAYERS] eq "M1 M2 M3 M4 M5 M6 M7"}] \
     "KEEPOUT_FRACTION [setting KEEPOUT_FRACTION], KEEPOUT_LAYERS [setting KEEPOUT_LAYERS]"
 result "settings: routing layers" [expr {[setting MIN_ROUTING_LAYER] eq "M2" && [setting MAX_ROUTING_LAYER] eq "M7"}] \

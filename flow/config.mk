@@ -26,8 +26,9 @@ export SYNTH_ARGS = -noabc
 export ABC_AREA = 0
 
 # Floorplan
-export OUTLINE_ASPECT = 2
-export CORE_UTILIZATION = 52
+# Outline at RTL freeze, 2:1 and 52% starting utilization for the frozen netlist
+export DIE_WIDTH = 232.20
+export DIE_HEIGHT = 116.10
 export CORE_MARGIN = 2.16
 export KEEPOUT_FRACTION = 0.2
 export KEEPOUT_LAYERS = M1 M2 M3 M4 M5 M6 M7

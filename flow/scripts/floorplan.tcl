@@ -24,21 +24,11 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is aspect x height wide, and the core less the keep-out square must hold cells and macros at the
-# starting utilization. Solving (aH - 2m)(H - 2m) - (faH - m)^2 = area for the height H gives a quadratic.
-set aspect $::env(OUTLINE_ASPECT)
+# The outline is fixed at RTL freeze (232.20 x 116.10 um, 430 rows), so a later netlist can't move the die.
+set width $::env(DIE_WIDTH)
+set height $::env(DIE_HEIGHT)
 set margin $::env(CORE_MARGIN)
 set fraction $::env(KEEPOUT_FRACTION)
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set needed [expr {($cell_area + $macro_area) / $utilization}]
-set quadratic [expr {$aspect - pow($fraction * $aspect, 2)}]
-set linear [expr {-2.0 * $margin * (1 + $aspect - $fraction * $aspect)}]
-set constant [expr {3.0 * $margin * $margin - $needed}]
-set height [expr {(-$linear + sqrt($linear * $linear - 4 * $quadratic * $constant)) / (2 * $quadratic)}]
-
-# A whole number of rows keeps the width (2 x height) and the keep-out side (width / 5) on the site grid.
-set height [expr {round($height / 0.27) * 0.27}]
-set width [expr {$height * $aspect}]
 set keepout [expr {$width * $fraction}]
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $width $height] \
