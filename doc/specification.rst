@@ -611,6 +611,11 @@ planned size, and the frozen RTL comes to 40,017 cells at that depth. The
 runs record keeps both syntheses. At depth 16 the ID register reads
 ``0x7A5E0110``, and the address queue has 19 places (see Address store).
 
+The sign-off limit on cells is 80,000, twice the corrected plan of about
+40,000. The statement of work's 48,000 cells was an estimate made before any
+RTL existed. With ``RETRY_DEPTH`` at its top value the design is neither
+padded nor cut to come nearer to it.
+
 Address store
 -------------
 
@@ -745,8 +750,10 @@ keep-out of side 0.4H, the area is
 
   (2H - 4.32)(H - 4.32) - (0.4H - 2.16)\ :sup:`2` = (cells + macros) / 0.52
 
-and H is rounded to whole rows of 0.27 um. The floorplan script solves this
-equation from the synthesized netlist. The plan started from an estimate of
+and H is rounded to whole rows of 0.27 um. We solved this equation once, for
+the frozen RTL, and the floorplan takes the result as fixed numbers
+(``DIE_WIDTH`` and ``DIE_HEIGHT`` in the flow settings), so that a later
+change to the netlist can't move the die. The plan started from an estimate of
 about 48,000 cells. The figures below come from the synthesis of the frozen
 RTL at ``RETRY_DEPTH`` = 16 (40,017 cells, 22 of them macros), and the runs
 record keeps that run. The flow's floorplan report gives the same die.
@@ -934,10 +941,15 @@ Signals route on M1 to M7. The grid is built as follows.
      - M5 straps at 2.16 um over each macro, joining its M4 supply pins to M6
 
 Static IR drop is read with sources where each M9 strap crosses the north and
-south die edges, where the chip grid enters the block. The macros count 2 mW
-each for ``fakeregfile_128x64`` and 1 mW each for ``fakeram7_256x34``, 42 mW
-for the 22 macros, and the cells take their power from the workload's
-activity. The limit is 3% of 0.63 V, 18.9 mV on each rail. This is the
+south die edges, where the chip grid enters the block. Cells and macros take
+their power from the workload's activity, and the sign-off run adds 2 mW to
+each ``fakeregfile_128x64`` and 1 mW to each ``fakeram7_256x34`` on top of what
+the macro's own Liberty view draws, so every macro counts at no less than the
+statement of work's figure. The register file's view is a placeholder that
+draws 5.85 mW with both ports clocked in every cycle, so the macro power, and
+the drop that follows from it, are estimates. Gating each row's clocks (see
+Test and clock gating) leaves each register file clocked in about half of the
+cycles at full rate. The limit is 3% of 0.63 V, 18.9 mV on each rail. This is the
 block's share, and the chip grid's own drop adds to it.
 
 Clocking and timing budget
@@ -1027,6 +1039,16 @@ and no chain ends on a synchronizer's first stage. Of the 8,872 flops of the
 first synthesis, the first placement swaps 8,866 to scan flops, about 1,108 a
 chain. The six left out are the asynchronous stages of the three reset
 synchronizers. The chain lengths are kept in the runs record.
+
+The completion buffer's macros are gated too. Each row of each lane has its
+own write clock gate, enabled by the M4 write to that row (``d3_valid`` and
+``d3_slot[7]``), and its own read clock gate, enabled by the R5 read of that
+row (the retire side's read and the head slot's bit 7). Each gate drives the
+``wclk`` or ``rclk`` pins of the row's five macros. Because slots are
+allocated in order, a full-rate stream writes one row and reads one row in
+each cycle, so each register file is clocked in about half of the cycles.
+The macros' ``wen_in`` and ``ren_in`` keep the same enables, and the gates
+follow the same rules as the others (open in reset and in shift).
 
 Verification
 ============
@@ -1225,7 +1247,7 @@ applied as an ECO that leaves the frozen RTL as it is.
 
 The frozen RTL also fixes the outline. Its synthesis gives 39,995 standard
 cells of 5,840.0 um\ :sup:`2` and 22 macros of 6,368.0 um\ :sup:`2`, from
-which the floorplan script solves the outline equation (see Outline). The
+which we solved the outline equation (see Outline). The
 core lies 2.16 um inside the die on every side, and the keep-out covers the
 core's southwest corner.
 
@@ -1258,3 +1280,25 @@ core's southwest corner.
 The height is rounded up from 116.02 um to whole rows, so the starting
 utilization lands just under the 52% target. The floorplan report gives the
 same 51.92%.
+
+Changes after the freeze
+------------------------
+
+One change to the frozen RTL has been made, for reasons that the sign-off
+reports of run 04 gave.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - change
+     - reason
+     - review and tests
+   * - each completion-buffer row's write clock and read clock behind its
+       own clock gate, eight gates in all (see Test and clock gating)
+     - run 04 put 165 of 184 mW in the macros, whose clocks ran free, and
+       read 15.1% static IR drop against 3%
+     - design review rows G1 onwards, the testbench, gate-level simulation,
+       equivalence and the four-state reset check
+
+The outline stays as frozen, and the change adds eight clock gates.
