@@ -8,7 +8,8 @@ plan: the allocation register, head flags worked out a cycle ahead,
 ``reset_next``, the registered cancel vector, ``RETRY_DEPTH`` = 16, the reset
 synchronizer followed by two plain flops, the duplicate rule with dropped
 sectors, and strays on cancelled entries whose request has not been
-accepted. Every fix is part of the specification, and each row names the run
+accepted. Rows G1 to G3 come from a review of the one change after the RTL
+freeze, the clock gates of the completion buffer's rows. Every fix is part of the specification, and each row names the run
 that covers it.
 
 .. list-table::
@@ -190,3 +191,31 @@ that covers it.
        the pins, because a stale request would be served within three core
        cycles of the release, before any counter moves, so the absence of a
        reset on ``tansy_sync`` rests on reading the RTL.
+   * - G1
+     - The clock tree stage takes every macro clock pin off its net and hangs
+       it on a new leaf buffer fed from upstream of the flops that shared the
+       net. With the row gates, those "flops" are the gates themselves, so all
+       twenty register files end up on the free-running tree and the gates
+       drive nothing, with no error (seen on a trial tree of the new
+       synthesis).
+     - serious
+     - The clock tree stage keeps each register file's ``wclk`` and ``rclk``
+       below its own row gate and buffers the gated net there. The targets
+       script checks on the database that all 40 register-file clock pins
+       trace back to their row's gate.
+     - ``tests/targets.sh`` (``macro_clocks_behind_row_gate``, seen failing
+       on run 04's database), the sign-off power figure
+   * - G2
+     - One ``ICGx1`` drives five macro clock pins of 25 fF each across about
+       66 um, over the gate's 46 fF limit, and clock gates are kept out of
+       repair.
+     - minor
+     - The clock tree stage buffers each gated net below its gate.
+     - sign-off ``electrical`` (capacitance and slew), ``clocks``
+   * - G3
+     - At the workload's 48.6% row duty the gates save about 59 mW of the
+       184 mW, which leaves roughly 10% static drop, not 3%.
+     - minor, a gap in the specification
+     - The specification states the expected figure, and the drop is closed by
+       the power grid.
+     - sign-off ``ir``

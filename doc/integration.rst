@@ -5,8 +5,8 @@ tansy-ecc integration notes
 One ``tansy_ecc`` serves one 64-bit HBM3E channel, and the GPU has 128 of
 them. It sits between the channel's PHY read FIFOs (south), the L2 crossbar
 (north), the channel's scheduler (west) and the register network and scan
-(east). These notes give what the neighbours must do for the block to work.
-The pin behaviour itself is in *tansy-ecc interface*.
+(east). The neighbours and the chip must follow the rules below for the block
+to work. The pin behaviour itself is in *tansy-ecc interface*.
 
 Scheduler rules
 ===============
@@ -32,9 +32,7 @@ The core reset also ends every read that the L2 crossbar has outstanding on
 this channel, because the sectors of those reads are lost. With the core
 reset, the L2 crossbar must drop or error all its outstanding reads of this
 channel, and it must do so before the scheduler allocates again. Otherwise a
-later sector could be taken as the answer to an old read. The scheduler and
-the PHY read FIFOs reset together with the core, and the block's
-``schedN_alloc_ready`` stays low until the core is out of reset.
+later sector could be taken as the answer to an old read.
 
 Write-path encoder
 ==================
@@ -63,10 +61,10 @@ Clocks and resets
      - 250 MHz (4 ns) in ``func``, 100 MHz in ``shift``
      - asynchronous to ``clk_core``
    * - ``rst_core_n``
-     - active low, asynchronous
+     - active low, asserted asynchronously
      - also resets the scheduler and PHY read FIFOs of this channel
    * - ``rst_csr_n``
-     - active low, asynchronous
+     - active low, asserted asynchronously
      - the register network's reset
    * - ``test_mode``
      - 0 in ``func``, 1 in ``shift``
@@ -75,20 +73,33 @@ Clocks and resets
      - 0 in ``func``, 1 while shifting
      -
 
-Each clock must run while its reset is asserted, because every flop except the
-reset synchronizers resets synchronously. ``clk_core`` must also keep running
+Each reset pin has its own synchronizer. The internal reset asserts after
+the second clock edge that follows the pin falling and releases after the
+fourth edge that follows the pin rising (the fifth if the rise lands close to
+an edge). Every flop except the synchronizers resets synchronously, so each
+clock must run while its reset pin is low. ``clk_core`` must also keep running
 for at least five edges after ``rst_core_n`` rises. The core then leaves reset
 before the register port's own view of the core reset does, and a register
-access made meanwhile can't be left waiting until the next core reset.
-``rst_csr_n`` may be asserted alone at any time.
+access made meanwhile can't be left waiting until the next core reset. That
+view clears asynchronously, so a short ``rst_core_n`` pulse is not missed on
+the slower ``clk_csr``.
+
+While a domain's internal reset is high, its ports accept no transfer.
+``schedN_alloc_ready``, ``schedN_retry_valid``, ``outN_valid``, ``csr_ack``
+and ``csr_rdata`` are low in every such cycle, the first one included, and
+``inN_valid``, ``schedN_write_valid``, ``schedN_retry_ready`` and
+``outN_ready`` are ignored. ``rst_csr_n`` may be asserted alone at any time,
+and the lanes keep running through it. With ``test_mode`` high each reset
+pin bypasses its synchronizer, so the tester controls the resets directly.
 
 Pin order
 =========
 
 South and north edges are listed west to east, and west and east edges south
 to north, each bus with its lowest bit first. No pins lie along the keep-out,
-which takes the first 46.4 um (W/5 of the 232.20 um die) of the south edge
-from the west corner and of the west edge from the south corner.
+which takes the first 46.44 um (W/5 of the 232.20 um die) of the south edge
+from the west corner and of the west edge from the south corner. South and
+north pins are on M5, west and east pins on M4.
 
 .. list-table::
    :header-rows: 1
@@ -117,15 +128,16 @@ from the west corner and of the west edge from the south corner.
        ``csr_rdata``, ``clk_csr``, ``rst_csr_n``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
 
-Within each stretch the pins are evenly spaced. The exact positions follow
-from the synthesized outline and are in the block's LEF.
+Within each stretch the pins are evenly spaced. The exact positions are in
+the block's LEF (see Hand-off views).
 
 I/O budgets
 ===========
 
 Input delays are the latest arrival after the clock edge, and output delays
 the time required before the next edge. Both count from the mean clock arrival
-at the block's registers. Minimum delays are zero.
+at the block's registers (see Clock latency). Minimum delays are zero. The
+``shift`` mode keeps the functional budgets of the ``func`` rows.
 
 .. list-table::
    :header-rows: 1
@@ -163,40 +175,166 @@ at the block's registers. Minimum delays are zero.
      - ``BUFx2_ASAP7_75t_R``, 4 fF
    * - ``scan*``
      - ``shift``
-     - both, 100 MHz
+     - ``clk_core``, 100 MHz
      - 4 ns
      - 4 ns
      - ``BUFx2_ASAP7_75t_R``, 4 fF
-   * - ``clk*``, ``rst*``
+   * - ``clk*``, ``rst*``, ``test_mode``
      - both
      -
      -
      -
      - ``BUFx2_ASAP7_75t_R``
 
-The reset pins are asynchronous and are not timed against a clock edge.
+The reset pins are asynchronous and are not timed against a clock edge. In
+``func`` each is bounded to one period of the clock it resets (941 ps for
+``rst_core_n``, 4 ns for ``rst_csr_n``), and in ``shift`` to one shift period.
+Outside ``shift`` the scan ports are bounded to 941 ps as well.
+
+Clock latency
+=============
+
+The port budgets count from the mean arrival of each clock at the block's
+registers, so the chip must take the block's insertion delay into account when
+it balances its clock tree. Run 04 measured the following with extracted
+parasitics. Port registers are those that a functional port reaches through
+logic, or that reach one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 20 26 26
+
+   * - clock
+     - corner
+     - mean (ps)
+     - port registers (ps)
+     - furthest from the mean
+   * - ``clk_core``
+     - SS
+     - 359.3
+     - 318.5 to 386.3
+     - 40.8 ps (4.3% of the period)
+   * - ``clk_core``
+     - FF
+     - 210.3
+     - 182.9 to 226.6
+     - 27.4 ps (2.9%)
+   * - ``clk_csr``
+     - SS
+     - 188.8
+     - 178.9 to 192.3
+     - 9.9 ps (0.2%)
+   * - ``clk_csr``
+     - FF
+     - 107.4
+     - 102.6 to 110.0
+     - 4.8 ps (0.1%)
+
+The Liberty models carry the same tree as clock tree path arcs, so a chip
+timed with propagated clocks sees it without further settings.
 
 Scan
 ====
 
-The block has eight scan chains, ``scan_in[i]`` to ``scan_out[i]``, balanced
-to within 5% of each other in length. The chain lengths are in the runs
-record. To shift, hold ``test_mode`` and ``scan_en`` high and run both clock
-pins at 100 MHz. ``test_mode`` routes the raw reset pins around their
-synchronizers, so the resets are controlled straight from the pins, and
-``scan_en`` opens every clock gate. The chains cross from ``clk_csr`` to
-``clk_core`` flops through lockup latches, so both clocks may be driven from
-one tester clock.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 64
+
+   * - port
+     - dir
+     - width
+     - use
+   * - ``scan_in``
+     - in
+     - 8
+     - bit i starts chain i
+   * - ``scan_out``
+     - out
+     - 8
+     - bit i ends chain i
+   * - ``scan_en``
+     - in
+     - 1
+     - high while shifting, opens every clock gate
+   * - ``test_mode``
+     - in
+     - 1
+     - high for the whole test, routes the reset pins around their
+       synchronizers
+
+To shift, hold ``test_mode`` and ``scan_en`` high and run both clock pins at
+100 MHz in phase. Chain 0 starts with the ``clk_csr`` flops and crosses to
+the ``clk_core`` flops through a lockup latch (``scan_lockup_0``), so both
+clocks may be driven from one tester clock.
+
+In run 04 the eight chains held 9,136 scan flops, 1,142 in each chain (chain
+0 has 86 ``clk_csr`` flops, then the lockup latch, then 1,056 ``clk_core``
+flops). A bit shifted through any chain arrives at ``scan_out`` uninverted.
+The reset synchronizers' asynchronous stages are not scanned.
 
 Power and keep-out
 ==================
 
-Signals use M1 to M7. The chip grid runs on M8 and M9 across the block and
-feeds it where each M9 strap crosses the block's north and south edges. The
-block is built to a static IR drop limit of 3% per rail on its own. The chip
-grid's drop adds to it, so the chip's budget for this block must leave room
-for both.
+Signals use M1 to M7. The chip grid runs on M8 and M9 across the block, and
+the block's own M8 and M9 straps are its ``VDD`` and ``VSS`` pins in the LEF.
+The block's static IR drop is analysed with a source where each M9 strap
+crosses the north and south edges of the die, so the chip grid must feed the
+block at exactly those points. The figures for the current grid are given
+here with its run record. The chip grid's own drop adds to the block's, so the
+chip's budget for this block must leave room for both.
 
-The southwest keep-out, a W/5 square (46.4 um on a side), holds
-the channel's process and thermal monitor. It is free of cells and of routing
-on M1 to M7.
+The southwest keep-out, a W/5 square (46.44 um on a side), holds the
+channel's process and thermal monitor. It is free of cells and of routing on
+M1 to M7, and the LEF leaves it out of the obstructions on those layers. The
+block's outline still covers it, so the chip places the monitor as an
+allowed overlap with the block. The M8 and M9 straps cross it.
+
+Hand-off views
+==============
+
+``make views`` builds the views of the frozen design into
+``build/views/tansy_ecc/``, and those of the change order into
+``build/views/tansy_ecc_eco/`` once the change order's stage is part of the
+build. The cell is ``tansy_ecc`` in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``LEVEL.gds``
+     - the flow's GDS
+   * - ``LEVEL.lef``
+     - abstract with every signal pin, the M8 and M9 straps as supply pins,
+       and M1 to M7 obstructed except for the keep-out and one track around
+       each pin
+   * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models in ``func`` mode
+   * - ``LEVEL.v``
+     - the final netlist
+   * - ``LEVEL_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - parasitics of each corner
+   * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
+     - the constraints of each mode as the timer reads them
+
+Each timing model is made in an OpenROAD session of its own, with that
+corner's libraries and SPEF only. With several corners loaded, every model
+would get the slow corner's clock-to-output and hide hold misses at the chip.
+The models are made from the ``func`` constraints without
+``set_driving_cell``, because the model tool adds the clock port's driving
+cell to every arc (about 25 ps on ASAP7), and the chip times its own drivers.
+ASAP7 has one set of extraction rules, so the three SPEF files hold the same
+parasitics. The macros have a typical view only, which every corner takes with
+the 10% macro derate of the constraints, so the models' macro paths are
+estimates.
+
+The written SDC files give each port budget against a reference register
+pin, as the block's timing counts them. They are for timing the block on its
+own, and chip-level budgets must be taken from the table above.
+
+The build also checks that each Liberty file reads in OpenSTA, that every
+port group has setup and hold arcs (inputs) or clock-to-output arcs (outputs)
+from its clock, and that every clock-to-output at FF is shorter than at SS.
+The results are in ``logs/liberty_check.txt``, and ``make views-selftest``
+shows that the check fails on a slow model given as the fast one.

@@ -1297,7 +1297,9 @@ reports of run 04 gave.
    * - each completion-buffer row's write clock and read clock behind its
        own clock gate, eight gates in all (see Test and clock gating)
      - run 04 put 165 of 184 mW in the macros, whose clocks ran free, and
-       read 15.1% static IR drop against 3%
+       read 15.1% static IR drop against 3%. The gates alone save about
+       59 mW at the workload's 48.6% row duty, which leaves roughly 10%, so
+       the power grid closes the rest
      - design review rows G1 onwards, the testbench, gate-level simulation,
        equivalence and the four-state reset check
 

@@ -82,22 +82,26 @@ else:
 
 # Clock gating
 # A flop counts as gated when its clock, traced back through buffers and inverters, passes a clock gate.
-def gated(inst):
-    net = inst.findITerm("CLK").getNet()
+def clock_gate(inst, pin):
+    net = inst.findITerm(pin).getNet()
     for _ in range(100):
         if net is None or net.getBTerms():
-            return False
+            return None
         drivers = [iterm for iterm in net.getITerms() if iterm.isOutputSignal()]
         if not drivers:
-            return False
+            return None
         driver = drivers[0].getInst()
         master = driver.getMaster().getName()
         if master.startswith("ICG"):
-            return True
+            return driver
         if not re.match(r"(BUF|HB|INV|CKINV)", master):
-            return False
+            return None
         net = driver.findITerm("A").getNet()
-    return False
+    return None
+
+
+def gated(inst):
+    return clock_gate(inst, "CLK") is not None
 
 
 flops = [inst for inst in block.getInsts() if re.match(r"(DFF|SDF)", inst.getMaster().getName())]
@@ -110,6 +114,25 @@ if flops:
            f">= 95 of {len(flops)} flops")
 else:
     unreadable("clock_gated_flops_pct", f"no flops in {database}")
+
+# Macro clocks
+# Each register file's wclk and rclk must trace back to its own row's gate, because the clock tree
+# stage rebuilds the macro branches and could otherwise hang them on the free-running tree.
+regfiles = [inst for inst in block.getInsts() if inst.getMaster().getName() == "fakeregfile_128x64"]
+misplaced = []
+for inst in regfiles:
+    lane_row = re.match(r"(lane[01])\.completion_buffer\.bank\\?\[([01])\\?\]", inst.getName())
+    for pin, gate_name in (("wclk", "write_gate"), ("rclk", "read_gate")):
+        gate = clock_gate(inst, pin)
+        expected = lane_row and gate and re.match(
+            rf"{lane_row.group(1)}\.completion_buffer\.bank\\?\[{lane_row.group(2)}\\?\]\.{gate_name}\.", gate.getName())
+        if not expected:
+            misplaced.append(f"{inst.getName()}/{pin}")
+if len(regfiles) == 20:
+    result("macro_clocks_behind_row_gate", 40 - len(misplaced), not misplaced,
+           "40 of 40 register-file clock pins" + (f"; not behind their row gate: {' '.join(misplaced[:4])}" if misplaced else ""))
+else:
+    unreadable("macro_clocks_behind_row_gate", f"{len(regfiles)} register files in {database}, expected 20")
 
 # Scan chains
 # The chain file has a header and one row a cell from scan_in to scan_out.
