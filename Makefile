@@ -142,6 +142,9 @@ early: $(FLOW_BUILD)/4_place.odb
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb
 
+# Hand-off views
+include flow/views.mk
+
 # Verification
 # The protocol models run outside CI: they need rumur, and take about a minute.
 .PHONY: model bench test
@@ -182,3 +185,4 @@ check-selftest:
 	tests/reset_x.sh --self-test
 	tests/scan_shift.sh --self-test $(FLOW_BUILD)/6_final.v
 	tests/targets.sh --self-test
+	$(MAKE) --no-print-directory views-selftest

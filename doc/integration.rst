@@ -197,8 +197,10 @@ Clock latency
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip must take the block's insertion delay into account when
 it balances its clock tree. Run 04 measured the following with extracted
-parasitics. Port registers are those that a functional port reaches through
-logic, or that reach one.
+parasitics. The times count from the clock edge at the input of the
+``BUFx2_ASAP7_75t_R`` that the constraints put on each clock pin, so they
+include that driver. Port registers are those that a functional port reaches
+through logic, or that reach one.
 
 .. list-table::
    :header-rows: 1
@@ -230,8 +232,9 @@ logic, or that reach one.
      - 102.6 to 110.0
      - 4.8 ps (0.1%)
 
-The Liberty models carry the same tree as clock tree path arcs, so a chip
-timed with propagated clocks sees it without further settings.
+The Liberty models include the block's clock tree in their arcs, counted
+from the block's clock pin, so a chip timed with propagated clocks needs no
+latency setting of its own for the block.
 
 Scan
 ====
@@ -279,7 +282,7 @@ Signals use M1 to M7. The chip grid runs on M8 and M9 across the block, and
 the block's own M8 and M9 straps are its ``VDD`` and ``VSS`` pins in the LEF.
 The block's static IR drop is analysed with a source where each M9 strap
 crosses the north and south edges of the die, so the chip grid must feed the
-block at exactly those points. The figures for the current grid are given
+block at those points. The figures for the current grid are given
 here with its run record. The chip grid's own drop adds to the block's, so the
 chip's budget for this block must leave room for both.
 
@@ -295,7 +298,8 @@ Hand-off views
 ``make views`` builds the views of the frozen design into
 ``build/views/tansy_ecc/``, and those of the change order into
 ``build/views/tansy_ecc_eco/`` once the change order's stage is part of the
-build. The cell is ``tansy_ecc`` in both.
+build. Each folder holds the files below, where LEVEL is the folder's name,
+and the cell is ``tansy_ecc`` in both.
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +308,11 @@ build. The cell is ``tansy_ecc`` in both.
    * - file
      - contents
    * - ``LEVEL.gds``
-     - the flow's GDS
+     - the GDS of the database, as the flow streamed it
    * - ``LEVEL.lef``
      - abstract with every signal pin, the M8 and M9 straps as supply pins,
-       and M1 to M7 obstructed except for the keep-out and one track around
-       each pin
+       and M1 to M7 obstructed except for the keep-out and a clearance of
+       one track pitch around each pin
    * - ``LEVEL_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models in ``func`` mode
    * - ``LEVEL.v``
@@ -329,9 +333,10 @@ parasitics. The macros have a typical view only, which every corner takes with
 the 10% macro derate of the constraints, so the models' macro paths are
 estimates.
 
-The written SDC files give each port budget against a reference register
-pin, as the block's timing counts them. They are for timing the block on its
-own, and chip-level budgets must be taken from the table above.
+The written SDC files give times in ps and loads in fF, the units of the
+ASAP7 libraries, and each port budget against a reference register pin, as
+the block's timing counts them. They are for timing the block on its own, and
+chip-level budgets must be taken from the table under I/O budgets.
 
 The build also checks that each Liberty file reads in OpenSTA, that every
 port group has setup and hold arcs (inputs) or clock-to-output arcs (outputs)
