@@ -142,6 +142,9 @@ early: $(FLOW_BUILD)/4_place.odb
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb
 
+# Change order sources and bench
+include eco/eco.mk
+
 # Hand-off views
 include flow/views.mk
 

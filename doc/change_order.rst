@@ -48,7 +48,8 @@ uncorrectable, the severity is not 3, and a word was corrected by its
 decoder (a data bit or a check bit) or the severity is 1 or 2. A reread whose
 four words are clean but whose severity is 1 or 2 therefore leaves as class
 3, because the on-die ECC corrected it. The data of a class 3 sector are the
-reread's data after correction, as for class 1.
+reread's data after correction, as for class 1, and the L2 must take it as
+good data in the same way.
 
 The table below replaces the one in *tansy-ecc interface*, section Ingress.
 Only the reread rows differ.
@@ -141,7 +142,10 @@ writes the buffer. A cancel leaves the first attempt's word, with the flag at
 The retire side reads the flag with the rest of the word at R5. Before the
 row select it turns class 1 into class 3 when the flag is set, and leaves
 classes 0 and 2 alone. A cancelled slot is forced to class 2 and poison
-``1111`` as before, and the flag plays no part in it.
+``1111`` as before, and the flag plays no part in it. Note that the forced
+class is the one already stored, because a slot can only be cancelled after
+its first attempt merged as class 2, so in practice the cancel changes only
+the poison.
 
 We store the flag rather than the class because the write side then needs no
 gate at all. The merge logic, the counters and the log stay as they are, and
@@ -224,8 +228,8 @@ Verification
 
 The testbench, the reference model and the design list of the change order
 are patched copies as well. The testbench expects class 3 for every reread
-that is corrected, and it runs the nine tests of the frozen design unchanged
-apart from that. The change order's configuration runs a new test,
+that is corrected, in every run, and is otherwise the frozen design's
+testbench. The change order's configuration runs a new test,
 ``+test=reread``, in place of the third seed of ``+test=errors``, because a
 bench has twelve runs at most. ``+test=reread`` covers these cases on both
 lanes.
@@ -236,27 +240,36 @@ lanes.
 
    * - case
      - expected
-   * - first attempt uncorrectable, reread clean with severity 0, 1 or 2
+   * - first attempt uncorrectable or severity 3, reread clean with severity
+       0, 1 or 2
      - class 0 for severity 0, class 3 for 1 and 2
    * - reread with a data bit or a check bit corrected, severity 0 to 2
      - class 3, poison ``0000``, corrected data
-   * - reread with a word uncorrectable, severity 0 to 2, or severity 3
+   * - reread with a word uncorrectable and severity 0 to 2, or with
+       severity 3
      - class 2 with its mask
-   * - first attempt corrected next to a corrected reread
-     - class 1 and class 3
-   * - retry table full, further first attempts overflow
-     - class 2 for the overflows, class 3 for the corrected rereads
-   * - retry cancelled in LOAD, at its request load, in SENT and after the
-       accept, with a reread that would be corrected
-     - class 2, ``1111``, first attempt's data, reread dropped
+   * - a first attempt corrected at once behind each of these
+     - class 1
+   * - reread of slot s with one data bit of word 0 corrected
+     - LOG_STATUS = ``0xD00100ss``, where ``ss`` is the slot
+   * - retry cancelled from the address history, in LOAD, at its request
+       load, in SENT and after the accept, with a reread that would be
+       corrected
+     - class 2, ``1111``, the first attempt's data, reread dropped
    * - write in the cycle in which a corrected reread is on the south pins
-     - reread wins, class 3
-   * - class 3 sectors held by ``outN_ready`` low for 1 to 6 cycles, through
-       the skid entries
-     - payload unchanged until the handshake, nothing lost
+     - the reread wins, class 3
+   * - retry table full, so that further first attempts overflow
+     - class 2 for the overflows, class 0 or 3 for the rereads
+   * - failing first attempts only, most rereads corrected, with
+       ``outN_ready`` low 2 cycles in 4 on lane 0 and 5 in 7 on lane 1, then
+       at random
+     - payload unchanged until the handshake and nothing lost. The run
+       fails unless class 3 is held on the pins in at least 100 cycles and
+       taken right behind a stall at least 50 times.
    * - counters and log after each group
-     - class 3 counted as corrected, LOG_STATUS as above
+     - class 3 counted as corrected, log as above
 
 The reference model keeps the flag with its buffer word and forms class 3 at
-retire in the same way. The Murphi models leave out corrected sectors and
-are unchanged.
+retire in the same way. Its checks add the reread classes, a cancelled retry
+and an overflow beside a corrected reread. The Murphi models leave out
+corrected sectors and are unchanged.

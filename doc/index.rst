@@ -14,3 +14,4 @@ scheduler issued the reads.
    interface
    integration
    design_review
+   change_order
