@@ -94,7 +94,7 @@ $(FLOW_BUILD)/4_place.odb: $(STAMPS)/4_place.sha
 
 # Clock tree, routing and final views (own stages)
 $(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
-	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
 	$(call timed,5_cts,INPUT_DB=$(FLOW_BUILD)/4_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl)

@@ -63,21 +63,83 @@ foreach clock {clk_core clk_csr} {
 }
 
 # Macro clock pins
+# Each against the clk_core mean, and each group of pins on one net against the registers that talk to it:
+# those driving the write pins for wclk, those taking the read data for rclk, and both for the address macros.
+proc talking_registers {inst clock_pin} {
+    set inputs {}
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        set pin_name [[$iterm getMTerm] getName]
+        switch -glob -- "$clock_pin $pin_name" {
+            "wclk wmask*" {}
+            "wclk w*_in*" - "clk *_in*" {
+                lappend inputs [sta::find_pin "[$inst getName]/$pin_name"]
+            }
+            "rclk rdata_out*" - "clk rd_out*" {
+                lappend outputs [sta::find_pin "[$inst getName]/$pin_name"]
+            }
+        }
+    }
+    set cells {}
+    if {[llength $inputs]} {
+        lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
+    }
+    if {[llength $outputs]} {
+        lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
+    }
+    set registers {}
+    foreach cell $cells {
+        set register [sta::sta_to_db_inst $cell]
+        set master [$register getMaster]
+        if {![$master isBlock] && [$master isSequential] && ![string match ICG* [$master getName]]} {
+            dict set registers [$register getName] 1
+        }
+    }
+    return [dict keys $registers]
+}
+
+proc pin_arrival {name} {
+    set found [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+    return [dict get $found clk_core]
+}
+
 set macro_lines {}
+set group_pins [dict create]
+set group_registers [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] eq "NULL" || ![$iterm isInputSignal]} continue
-        set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {![sta::is_clock $pin]} continue
-        set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-        set line [format {%-62s} [get_full_name $pin]]
+        set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+        if {![sta::is_clock [sta::find_pin $pin_name]]} continue
+        set arrival [pin_arrival $pin_name]
+        set line [format {%-62s} [string map {\\ ""} $pin_name]]
         foreach corner {slow fast} {
-            set time [expr {[dict get $arrival clk_core $corner] * 1e12}]
+            set time [expr {[dict get $arrival $corner] * 1e12}]
             append line [format {  %6.1f (%+5.1f)} $time [expr {$time - $clock_mean(clk_core,$corner)}]]
         }
         lappend macro_lines $line
+        set net_name [[$iterm getNet] getName]
+        dict lappend group_pins $net_name $pin_name
+        foreach register [talking_registers $inst [[$iterm getMTerm] getName]] {
+            dict set group_registers $net_name $register 1
+        }
     }
+}
+
+set group_lines {}
+dict for {net_name pins} $group_pins {
+    set registers [dict keys [dict get $group_registers $net_name]]
+    set line [format {%-46s %2d %4d} [string map {\\ ""} $net_name] [llength $pins] [llength $registers]]
+    foreach corner {slow fast} {
+        set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {dict get [pin_arrival $pin] $corner}]] * 1e12 / [llength $pins]}]
+        set register_times [lmap register $registers {expr {[dict get [pin_arrival $register/CLK] $corner] * 1e12}}]
+        set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+        append line [format {  %6.1f %6.1f %+6.1f %5.1f} $pin_mean $register_mean [expr {$pin_mean - $register_mean}] \
+            [expr {[tcl::mathfunc::max {*}$register_times] - [tcl::mathfunc::min {*}$register_times]}]]
+    }
+    lappend group_lines $line
 }
 
 # Skew as the timer reports it
@@ -95,6 +157,10 @@ puts $report [join $lines \n]
 puts $report ""
 puts $report "macro clock pins (ps, and against the clk_core mean): SS, FF"
 puts $report [join $macro_lines \n]
+puts $report ""
+puts $report "macro clock nets against the registers that talk to their macros (ps): pins, registers, offset, register spread"
+puts $report "net                                          pins regs      SS pins   regs offset spread      FF pins   regs offset spread"
+puts $report [join $group_lines \n]
 puts $report ""
 puts $report [string trim $skew_log]
 close $report
