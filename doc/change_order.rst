@@ -4,10 +4,20 @@ tansy-ecc change order
 
 The change order gives the reserved class code a meaning. A sector that is
 read again and comes back corrected leaves on the north pins with class 3,
-where the frozen design sends it as class 1. The L2 can then tell a sector
-that needed a reread from one that was corrected at once. Everything else at
+where the frozen design sends it as class 1. We read "comes back corrected"
+as the class the reread merges with, so a reread that comes back clean stays
+class 0, and the L2 can tell a corrected reread from a sector that was
+corrected at once, not every reread from a first attempt. Everything else at
 the pins and registers stays as described in *tansy-ecc specification* and
-*tansy-ecc interface*.
+*tansy-ecc interface*. Where those documents and this one differ for the
+change order, this one wins. The statements it replaces are these:
+
+* the port table of *tansy-ecc interface*, which gives class 3 as reserved
+  and never sent,
+* its section Ingress, whose table and text give a clean or corrected reread
+  class 0 or 1 (replaced by the table below),
+* its lane register 1, which counts class 1 merges and so counts the
+  sectors that leave as class 1 or 3 (see Counters and log).
 
 The change is made as an ECO on the routed database of the frozen design,
 under the sign-off configuration ``tansy_ecc_eco``. The outline, the pins and
@@ -52,7 +62,8 @@ reread's data after correction, as for class 1, and the L2 must take it as
 good data in the same way.
 
 The table below replaces the one in *tansy-ecc interface*, section Ingress.
-Only the reread rows differ.
+It adds rows for a clean and a corrected reread, which the frozen table
+folded into the first attempt's rows.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +116,11 @@ same cycle as the write, the reread wins as before (*tansy-ecc interface*,
 section Reread against a cancel in the same cycle). It merges as usual and
 leaves as class 3 if it is corrected.
 
-Strays, duplicates of a reread and dropped rereads write nothing, so they
-cannot change the class of any slot.
+Strays, dropped rereads and copies of a reread that arrive one or two cycles
+behind it write nothing, so they cannot change the class of any slot. A
+copy that arrives after the slot has retired and been allocated again is
+that allocation's first attempt, as in the frozen design, and writes the
+flag as 0.
 
 Reread flag in the slot word
 ============================
@@ -230,8 +244,8 @@ The testbench, the reference model and the design list of the change order
 are patched copies as well. The testbench expects class 3 for every reread
 that is corrected, in every run, and is otherwise the frozen design's
 testbench. The change order's configuration runs a new test,
-``+test=reread``, in place of the third seed of ``+test=errors``, because a
-bench has twelve runs at most. ``+test=reread`` covers these cases on both
+``+test=reread``, in place of ``+test=errors +seed=4``, because a bench has
+twelve runs at most. ``+test=reread`` covers these cases on both
 lanes.
 
 .. list-table::
@@ -268,6 +282,10 @@ lanes.
        taken right behind a stall at least 50 times.
    * - counters and log after each group
      - class 3 counted as corrected, log as above
+
+The project's own checks run on the change order too. The four-state reset
+run uses the patched RTL, the scan shift runs through the eight chains of the
+ECO netlist, and the targets script reads the ECO database.
 
 The reference model keeps the flag with its buffer word and forms class 3 at
 retire in the same way. Its checks add the reread classes, a cancelled retry

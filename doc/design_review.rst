@@ -9,7 +9,8 @@ plan: the allocation register, head flags worked out a cycle ahead,
 synchronizer followed by two plain flops, the duplicate rule with dropped
 sectors, and strays on cancelled entries whose request has not been
 accepted. Rows G1 to G3 come from a review of the one change after the RTL
-freeze, the clock gates of the completion buffer's rows. Every fix is part of the specification, and each row names the run
+freeze, the clock gates of the completion buffer's rows, and rows E1 to E5
+from a review of the change order (*tansy-ecc change order*). Every fix is part of the specification, and each row names the run
 that covers it.
 
 .. list-table::
@@ -219,3 +220,42 @@ that covers it.
      - The specification states the expected figure, and the drop is closed by
        the power grid.
      - sign-off ``ir``
+   * - E1
+     - A first attempt with two flipped bits is reread and comes back clean
+       with severity 0. It leaves as class 0, exactly like a sector that was
+       clean at once, although the change order's opening promised that the
+       L2 could tell a sector that needed a reread.
+     - gap in the specification
+     - "Comes back corrected" is read as the reread's merge class (class 1
+       becomes 3), and the opening now says what the L2 can and can't tell.
+     - ``+test=reread`` (clean rereads stay class 0)
+   * - E2
+     - Three statements of the interface (class 3 never sent, a clean or
+       corrected reread leaves as class 0 or 1, register 1 counts class 1)
+       still contradict the change order, which said that everything else
+       stays.
+     - gap in the specification
+     - The change order lists the statements it replaces and wins where the
+       documents differ.
+     - reading
+   * - E3
+     - A PHY copy of a reread that arrives after its slot retired and was
+       allocated again is that allocation's first attempt and writes the flag
+       as 0, so "duplicates write nothing" was too broad.
+     - minor
+     - The claim is limited to copies one or two cycles behind, and the later
+       case is stated.
+     - ``+test=strays`` (frozen behaviour), ``+test=reread``
+   * - E4
+     - The change order named a third seed of ``+test=errors`` that the run
+       list never had.
+     - minor
+     - It names ``+test=errors +seed=4``, which ``+test=reread`` replaces.
+     - ``eco/design.json``
+   * - E5
+     - The project's own checks (four-state reset, scan shift, targets) never
+       ran on the change order, and the Makefile did not take in its stages.
+     - gap in the specification and the build
+     - The change order states them, and ``make signoff`` runs them on the
+       patched RTL and the ECO database.
+     - ``make signoff``
