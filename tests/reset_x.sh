@@ -1,9 +1,11 @@
 #!/bin/bash
 # Four-state reset simulation of the RTL in Icarus, or with --self-test of a broken clock gate that must fail
+# DESIGN names another design list (the change order's eco/design.json).
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/checks/reset_x
+design=${DESIGN:-design.json}
+build=build/checks/reset_x/$(dirname $design)
 mkdir -p $build
 command -v iverilog > /dev/null || { echo "RESET X CHECK FAIL: iverilog not found"; exit 1; }
 
@@ -22,7 +24,7 @@ sram=$FLOW_HOME/platforms/asap7/verilog/fakeram7_256x34.v
 sed '/^ *specify/,/^ *endspecify/d' $sram > $build/fakeram7_256x34.v
 
 # Sources
-rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'$design'"))["files"]))')
 if [ "${1:-}" = "--self-test" ]; then
     # Bad input: a copy of the wrapper whose gate opens on its load enable alone, so gated flops never see
     # the synchronous reset. The check must then find X on the control outputs.
