@@ -278,13 +278,21 @@ The reset synchronizers' asynchronous stages are not scanned.
 Power and keep-out
 ==================
 
-Signals use M1 to M7. The chip grid runs on M8 and M9 across the block, and
-the block's own M8 and M9 straps are its ``VDD`` and ``VSS`` pins in the LEF.
-The block's static IR drop is analysed with a source where each M9 strap
-crosses the north and south edges of the die, so the chip grid must feed the
-block at those points. The figures for the current grid are given
-here with its run record. The chip grid's own drop adds to the block's, so the
-chip's budget for this block must leave room for both.
+Signals use M1 to M7. The block's own M8 and M9 straps are its ``VDD`` and
+``VSS`` pins in the LEF, and the chip grid feeds the block only through its
+M9 straps at the north and south edges. M9 runs north to south in 2.0 um
+straps, one ``VSS`` and one ``VDD`` strap in every 6.0 um, with ``VSS``
+centred at x = 3.16 + 6k um and ``VDD`` at x = 6.16 + 6k um (k = 0 to 37),
+from y = 2.15 to 113.95 um. M8 holds the block's own north-south straps under
+each M9 strap, so the chip must not route M8 over the block. The chip grid
+must feed every M9 strap at both ends, which gives 76 feed points for each
+supply.
+
+The block's static IR drop is analysed with ideal sources at those feed
+points. The chip grid's own drop up to the feed points adds to the block's,
+so the chip's budget for this block must leave room for both. The limit for
+the two together is 3% of 0.63 V (18.9 mV) on each rail, and the block's own
+share is given in the sign-off record (see the README).
 
 The southwest keep-out, a W/5 square (46.44 um on a side), holds the
 channel's process and thermal monitor. It is free of cells and of routing on

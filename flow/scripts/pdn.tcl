@@ -11,15 +11,23 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# M9 straps are the block's supply pins, where the chip grid lands on it.
+# pdngen takes a strap's direction from its layer, so M8 is turned vertical until the grid is built.
+set m8 [[ord::get_db_tech] findLayer M8]
+set m8_direction [$m8 getDirection]
+$m8 setDirection VERTICAL
+
+# M9 straps are the block's supply pins, and the chip grid feeds them at the north and south edges only.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
+# M7 sits under each M8 strap to take the current down to M6.
+add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 2.712 -pitch 6.0 -offset 1.0
+# The deck allows M8 and M9 no more than 2 um straps 1 um apart, and M9 alone then drops too much on its
+# way to mid-die. So M8 runs north-south as well, under each M9 strap and joined to it along its length.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -37,6 +45,7 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+$m8 setDirection $m8_direction
 
 # Grid checks
 check_power_grid -net VDD
@@ -88,7 +97,7 @@ write_db $::env(OUTPUT_DB)
 
 # Report
 set report [open $::env(FLOW_REPORTS)/3_pdn.txt w]
-puts $report "grid: M1/M2 rails, M5/M6 straps at 5.4 um, M7 at 10.8 um, M8/M9 at 21.6 um, pins on M9"
+puts $report "grid: M1/M2 rails, M5/M6 straps at 5.4 um, M7/M8/M9 north-south at 6.0 um, pins on M9"
 puts $report "check_power_grid passed for VDD and VSS"
 puts $report [join $macro_lines \n]
 puts $report "runtime [expr {[clock seconds] - $start_time}] s"
