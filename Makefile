@@ -45,7 +45,7 @@ BACKEND_SETTINGS := $(DONT_USE_CELLS) $(NUM_CORES) $(MIN_ROUTING_LAYER) $(MAX_RO
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 FINAL := $(FLOW_BUILD)/final
 
-.PHONY: flow synth floorplan pdn place cts route final gds floorplan-check early clean-flow FORCE
+.PHONY: flow synth floorplan pdn place cts route closure final gds floorplan-check early clean-flow FORCE
 
 flow: place floorplan-check
 synth: $(FLOW_BUILD)/1_synth.odb
@@ -54,6 +54,7 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
+closure: $(FLOW_BUILD)/6_closure.odb
 final: $(FLOW_BUILD)/final/tansy_ecc.odb
 gds: $(FLOW_BUILD)/final/tansy_ecc.gds
 
@@ -106,11 +107,18 @@ $(STAMPS)/6_route.sha: $(FLOW_BUILD)/5_cts.odb FORCE
 $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 	$(call timed,6_route,INPUT_DB=$(FLOW_BUILD)/5_cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/route.tcl)
 
-$(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_route.odb FORCE
+# Repair against extracted parasitics, then an incremental route of what changed
+$(STAMPS)/6_closure.sha: $(FLOW_BUILD)/6_route.odb FORCE
+	$(call hash_stamp,$< flow/scripts/closure.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+
+$(FLOW_BUILD)/6_closure.odb: $(STAMPS)/6_closure.sha
+	$(call timed,6_closure,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/closure.tcl)
+
+$(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_closure.odb FORCE
 	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),)
 
 $(FINAL)/tansy_ecc.odb: $(STAMPS)/6_final.sha
-	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
+	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_closure.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
 	  $(OPENROAD) flow/scripts/final.tcl)
 	$(call timed,6_final_clock,INPUT_DB=$(FLOW_BUILD)/6_final.odb SPEF=$(FINAL)/tansy_ecc.spef \
 	  CLOCK_REPORT=$(FLOW_REPORTS)/6_final_clock.txt $(OPENROAD) flow/scripts/clock_report.tcl)
@@ -142,8 +150,9 @@ early: $(FLOW_BUILD)/4_place.odb
 clean-flow:
 	rm -rf $(FLOW_BUILD)/orfs $(FLOW_BUILD)/stamps $(FLOW_BUILD)/*.odb
 
-# Change order sources and bench
+# Change order sources, bench and ECO stage
 include eco/eco.mk
+include eco/stage.mk
 
 # Hand-off views
 include flow/views.mk
@@ -162,10 +171,18 @@ bench:
 # What CI runs on every landing
 test: bench flow early check-placed check-reset
 
-# The whole sign-off of the level, from a clean checkout to GDS, with our own checks
+# The whole sign-off of both levels from a clean checkout: the frozen design to GDS, the change order's
+# ECO on it, our own checks on both, then the sign-off command on both. Every check runs even when an
+# earlier one fails, so that one run gives every verdict, and the target fails if any did.
 .PHONY: signoff
-signoff: gds check-reset check-scan check-targets
-	signoff run signoff/tansy_ecc.toml -j $(NUM_CORES) --out build/signoff/tansy_ecc
+signoff: gds eco-final
+	@status=0; \
+	for check in check-reset check-scan check-targets check-eco-reset check-eco-scan check-eco-targets; do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
+	done; \
+	signoff run signoff/tansy_ecc.toml -j $(NUM_CORES) --out build/signoff/tansy_ecc || status=1; \
+	signoff run signoff/tansy_ecc_eco.toml -j $(NUM_CORES) --out build/signoff/tansy_ecc_eco || status=1; \
+	exit $$status
 
 # Own checks of what the sign-off command doesn't judge
 .PHONY: check-reset check-scan check-targets check-placed check-selftest
@@ -181,6 +198,18 @@ check-targets: $(FINAL)/tansy_ecc.odb
 
 # The same targets on the placed database, chains included, for CI
 check-placed: $(FLOW_BUILD)/4_place.odb
+	tests/targets.sh $(FLOW_BUILD) $<
+
+# The same checks on the change order: its patched RTL, and its database, which keeps the frozen chains
+.PHONY: check-eco-reset check-eco-scan check-eco-targets
+
+check-eco-reset: eco-source
+	DESIGN=eco/design.json tests/reset_x.sh
+
+check-eco-scan: $(ECO_FINAL)/tansy_ecc_eco.odb
+	tests/scan_shift.sh $(ECO_FINAL)/tansy_ecc_eco.v $(FLOW_BUILD)/reports/scan_chains.tsv
+
+check-eco-targets: $(ECO_FINAL)/tansy_ecc_eco.odb
 	tests/targets.sh $(FLOW_BUILD) $<
 
 # Each own check once on a bad input, to show that it can fail

@@ -12,7 +12,7 @@ FROZEN_NETLIST := $(FLOW_BUILD)/6_final.v
 $(FROZEN_NETLIST): $(FROZEN_DB)
 
 # The change order's stage writes these with its database. The module inside is still tansy_ecc.
-ECO_FINAL := build/eco/final
+ECO_FINAL ?= $(CURDIR)/build/eco/final
 ECO_DB := $(ECO_FINAL)/tansy_ecc_eco.odb
 ECO_GDS := $(ECO_FINAL)/tansy_ecc_eco.gds
 ECO_NETLIST := $(ECO_FINAL)/tansy_ecc_eco.v

@@ -3,6 +3,17 @@ design = "eco/design.json"
 # 66,000 cells and 22 macros: equivalence and gate-level runs need more than the default time-outs.
 patience = 2
 
+[files]
+synth = "build/eco/synth/tansy_ecc.v"
+odb = "build/eco/final/tansy_ecc_eco.odb"
+gds = "build/eco/final/tansy_ecc_eco.gds"
+
+[frozen]
+start = "build/flow/final/tansy_ecc.odb"
+keep = ["outline", "pins", "pin_order", "ports", "netlist", "placement", "clock_tree"]
+except = []
+reason = "the change order adds the new cones of the changed endpoints (eco_*), reconnects the registers and macro pins whose logic changed, and removes the cells that only the old cones used, the tie cells of the newly written spare bit among them"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
