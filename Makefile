@@ -139,6 +139,13 @@ $(FINAL)/tansy_ecc.gds: $(FINAL)/tansy_ecc.odb
 	@if grep -E 'Cannot determine routing layers for via|not found in LEF' $(LOGS)/6_gds.log; then rm $@; exit 1; fi
 	klayout -zz -rd gds=$@ -rd picture=$(FLOW_REPORTS)/6_final.png -rd width=1000 -r flow/scripts/layout_picture.py
 
+# Layout picture for the README: macros, keep-out and the cells of each lane on the final database
+.PHONY: picture
+picture: $(FINAL)/tansy_ecc.odb
+	$(OPENROAD) -python flow/scripts/picture_boxes.py $< $(FLOW_REPORTS)/layout_boxes.txt
+	klayout -zz -rd boxes=$(FLOW_REPORTS)/layout_boxes.txt -rd picture=$(FLOW_REPORTS)/layout.png -rd width=900 \
+	  -r flow/scripts/picture.py
+
 # Floorplan targets on the placed database
 floorplan-check: $(FLOW_BUILD)/4_place.odb
 	FLOORPLAN_DB=$(FLOW_BUILD)/2_floorplan.odb PLACED_DB=$< $(OPENROAD) flow/check_floorplan.tcl
@@ -174,14 +181,15 @@ test: bench flow early check-placed check-reset
 # The whole sign-off of both levels from a clean checkout: the frozen design to GDS, the change order's
 # ECO on it, our own checks on both, then the sign-off command on both. Every check runs even when an
 # earlier one fails, so that one run gives every verdict, and the target fails if any did.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
 .PHONY: signoff
 signoff: gds eco-final
 	@status=0; \
 	for check in check-reset check-scan check-targets check-eco-reset check-eco-scan check-eco-targets; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/tansy_ecc.toml -j $(NUM_CORES) --out build/signoff/tansy_ecc || status=1; \
-	signoff run signoff/tansy_ecc_eco.toml -j $(NUM_CORES) --out build/signoff/tansy_ecc_eco || status=1; \
+	signoff run signoff/tansy_ecc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tansy_ecc || status=1; \
+	signoff run signoff/tansy_ecc_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tansy_ecc_eco || status=1; \
 	exit $$status
 
 # Own checks of what the sign-off command doesn't judge

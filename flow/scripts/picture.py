@@ -9,6 +9,8 @@ colours = {
     "flop": 0xffc000,
     "cell": 0x30c050,
     "tap": 0x707070,
+    "lane0": 0x30a0e0,
+    "lane1": 0xf08030,
 }
 
 layout = pya.Layout()

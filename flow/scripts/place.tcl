@@ -34,6 +34,49 @@ proc step_done {name} {
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 step_done "global placement"
 
+# West input registers at their pins
+# Lane 1's scheduler pins are on the west edge and its logic is in the east half. Each register or clock gate
+# that a west input reaches through buffers alone is moved to the row of its pin, so that the long wire runs
+# between two registers with a whole cycle rather than from the port. The detailed placer settles them.
+proc pin_registers {bterm} {
+    set found {}
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            set pin [[$iterm getMTerm] getName]
+            if {([string match DFF* $master] && $pin eq "D") || ([string match ICG* $master] && $pin eq "ENA")} {
+                lappend found [list $inst $pin]
+            } elseif {[regexp {^(BUF|HB)} $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set register_x [expr {[$core xMin] + [$block getDbUnitsPerMicron]}]
+set moved_registers {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+    set pin_box [[lindex [$bterm getBPins] 0] getBBox]
+    if {[$pin_box xMin] != [$die xMin]} continue
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach found [pin_registers $bterm] {
+        lassign $found inst pin
+        if {[dict exists $moved_registers [$inst getName]]} continue
+        lassign [$inst getLocation] x y
+        dict set moved_registers [$inst getName] [list [$bterm getName] $pin [expr {abs($x - $register_x) + abs($y - $pin_y)}]]
+        $inst setLocation $register_x [expr {$pin_y - [[$inst getMaster] getHeight] / 2}]
+    }
+}
+step_done "west input registers"
+
 # Tie cells from synthesis, one for each load
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
@@ -79,8 +122,35 @@ step_done "scan chains"
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports
 estimate_parasitics -placement
-repair_design
+# A buffered wire's delay per length is least with repeaters sqrt(2 t / (r c)) apart. BUFx4 has an intrinsic
+# delay t of about 22 ps at SS, and the platform's signal wire has r = 32 ohm/um and c = 0.17 fF/um, which
+# gives 90 um. repair_design's own figure of 151 um (RSZ-0065) would leave the 120 um nets from the west pins
+# whole.
+repair_design -max_wire_length 90
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+
+# Inputs that buffer_ports passed over get their buffer by insert_buffer. Clocks and unread inputs need none.
+set clock_ports {}
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+    }
+}
+set unbuffered {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms] || ([llength $iterms] == 1 && [regexp {^BUF} [[[[lindex $iterms 0] getInst] getMaster] getName]])} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [$net getName] -buffer_name port_[$bterm getId]
+    } else {
+        lappend unbuffered [$bterm getName]
+    }
+}
+if {[llength $unbuffered]} {
+    error "[llength $unbuffered] ports without a buffer of their own: [lrange $unbuffered 0 9]"
+}
 global_connect
 step_done "repair_design"
 
@@ -193,8 +263,22 @@ foreach inst [$block getInsts] {
     dict incr count cells
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+
+# West inputs
+set west_ports [get_ports [lmap {name entry} $moved_registers {lindex $entry 0}]]
+set west_slack [get_property [lindex [find_timing_paths -from $west_ports -path_delay max] 0] slack]
+set west_slew 0.0
+set west_distance 0.0
+dict for {name entry} $moved_registers {
+    lassign $entry port pin distance
+    set west_slew [expr {max($west_slew, [get_property [sta::find_pin $name/$pin] slew_max])}]
+    set west_distance [expr {max($west_distance, $distance / double($dbu))}]
+}
+
 set report [open $reports/4_place.txt w]
 puts $report "scan flops swapped: $swapped"
+puts $report "west input registers moved to their pins: [dict size $moved_registers], at most [format %.1f $west_distance] um each"
+puts $report "west inputs: setup slack [format %.1f $west_slack] ps (SS), slew at the moved registers at most [format %.1f $west_slew] ps"
 puts $report "placed cells: [dict get $count cells] ([join [lmap kind {flops logic buffers ties taps} {format "%s %d" $kind [dict get $count $kind]}] {, }])"
 puts $report "cell area [format %.1f $cell_area] um2"
 puts $report "WNS [format %.1f $worst_slack] ps, TNS [format %.1f $total_slack] ps (SS, func)"

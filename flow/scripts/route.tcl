@@ -41,12 +41,14 @@ set at_global_route "setup WNS [worst max slow] ps, TNS [format %.1f [sta::total
 step_done "global route"
 
 # Repair with routed wires
-# Hold runs with scan_en free as in the clock tree stage.
+# Setup is repaired to 20 ps above the limit, which leaves room for the change order's retire logic, and hold
+# buffers may not take that margin back. Hold runs with scan_en free as in the clock tree stage.
+set setup_margin 20
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
@@ -55,6 +57,23 @@ global_connect
 estimate_parasitics -global_routing
 set after_repair "setup WNS [worst max slow] ps, TNS [format %.1f [sta::total_negative_slack -corner slow -max]] ps at SS, hold WNS [worst min fast] ps at FF"
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_route_global_paths.txt
+
+# West inputs
+set die [$block getDieArea]
+set west_ports {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] eq "INPUT" && [[[lindex [$bterm getBPins] 0] getBBox] xMin] == [$die xMin]} {
+        lappend west_ports [get_ports [$bterm getName]]
+    }
+}
+set west_hold [get_property [lindex [find_timing_paths -from $west_ports -path_delay min -scenes fast] 0] slack]
+set west_setup [get_property [lindex [find_timing_paths -from $west_ports -path_delay max -scenes slow] 0] slack]
+set west_slew 0.0
+foreach path [find_timing_paths -from $west_ports -path_delay max -scenes slow -group_path_count 5000 -endpoint_path_count 1] {
+    set west_slew [expr {max($west_slew, [get_property [get_property $path endpoint] slew_max])}]
+}
+set west_inputs "hold WNS [format %.1f $west_hold] ps at FF, setup WNS [format %.1f $west_setup] ps at SS,\
+    slew at the registers at most [format %.1f $west_slew] ps"
 step_done "repair"
 
 # Antennas
@@ -81,6 +100,7 @@ if {[file exists $reports/6_route_drc.rpt]} {
 set report [open $reports/6_route.txt w]
 puts $report "after global route: $at_global_route"
 puts $report "after repair: $after_repair"
+puts $report "west inputs after repair: $west_inputs"
 puts $report "detailed route markers: $markers"
 puts $report "runtime by step (cumulative): [join $step_times {, }]"
 close $report

@@ -1,0 +1,271 @@
+# tansy_ecc closure on the routed database
+
+set start_time [clock seconds]
+source [file dirname [info script]]/corners.tcl
+read_db $::env(INPUT_DB)
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+set reports $::env(FLOW_REPORTS)
+set step_times {}
+
+proc step_done {name} {
+    global step_times start_time
+    lappend step_times "$name [expr {[clock seconds] - $start_time}] s"
+}
+
+proc worst {side corner} {
+    return [format %.1f [sta::worst_slack -corner $corner -$side]]
+}
+
+# OpenSTA's own violation counters crash in the fanout check, so the report's lines are counted.
+proc electrical {file_name} {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $file_name
+    set file [open $file_name]
+    set count [regexp -all {VIOLATED} [read $file]]
+    close $file
+    return $count
+}
+
+proc summary {file_name} {
+    return "setup WNS [worst max slow] ps, TNS [format %.1f [sta::total_negative_slack -corner slow -max]] ps at SS,\
+        hold WNS [worst min fast] ps at FF, [worst min slow] ps at SS, [electrical $file_name] electrical violations"
+}
+
+# Pins of every signal net, with their cells' masters, places and orientations
+proc net_pins {} {
+    set pins [dict create]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] in {POWER GROUND}} continue
+        set found {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+        }
+        dict set pins [$net getName] [lsort $found]
+    }
+    return $pins
+}
+
+proc destroy_wire {net} {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+proc reroute_changed {} {
+    global pins_before rerouted
+    dict for {name pins} [net_pins] {
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+            destroy_wire [[ord::get_db_block] findNet $name]
+            dict set pins_before $name $pins
+            lappend rerouted $name
+        }
+    }
+}
+
+# Extraction as sign-off does it
+# The technology LEF gives the cuts no resistance, so they take the platform's via values first. Extraction
+# rewrites the routed wires, and the router then finds every net broken, so it runs in a session of its own.
+proc extract {db spef} {
+    set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+    set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+    exec openroad -no_init -threads [ord::thread_count] -exit << "
+        read_db $db
+        foreach {layer ohms} {$cut_ohms} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $rules
+        write_spef $spef
+    " >@ stdout 2>@ stderr
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+
+# Constraints, propagated clocks
+set ::clock_tree_built 1
+utl::redirectStringBegin
+read_sdc $::env(SDC_FILE)
+set sdc_log [utl::redirectStringEnd]
+puts -nonewline $sdc_log
+if {[regexp {WARNING|ERROR} $sdc_log]} {
+    error "the constraints did not read cleanly"
+}
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+
+# Routed timing
+set spef [file rootname $::env(OUTPUT_DB)].spef
+extract $::env(INPUT_DB) $spef
+set before [summary $reports/6_closure_electrical_before.txt]
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_closure_hold_before.txt
+set pins_before [net_pins]
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+step_done "extraction"
+
+# Early port registers
+# Port budgets count from the mean clock arrival, and a port register may sit at most 5% of the period
+# (47 ps) from it. The west input registers moved to their pins hang from early leaves, 44 ps ahead of the
+# mean in run 10, so every leaf net that clocks port registers more than 30 ps ahead gets one buffer in
+# front of those pins, about 15 ps at SS. Hold repair below then covers the input paths that this delays.
+set port_inputs [get_ports {in0_* in1_* sched*_alloc_valid sched*_alloc_addr* sched*_write_valid sched*_write_addr*
+    sched*_retry_ready out*_ready csr_req csr_write csr_addr* csr_wdata*}]
+set port_outputs [get_ports {out*_valid out*_data* out*_poison* out*_class* out*_slot* sched*_alloc_ready
+    sched*_alloc_slot* sched*_retry_valid sched*_retry_addr* sched*_retry_slot* csr_ack csr_rdata*}]
+set port_registers [dict create]
+foreach inst [concat [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]] {
+    dict set port_registers [get_full_name $inst] 1
+}
+set core_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+set times [lmap {pin corners} $core_latencies {dict get $corners slow}]
+set core_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+set early_pins [dict create]
+dict for {pin corners} $core_latencies {
+    if {[dict exists $port_registers [get_full_name [$pin instance]]] && [dict get $corners slow] < $core_mean - 30e-12} {
+        dict lappend early_pins [get_full_name [$pin net]] [get_full_name $pin]
+    }
+}
+set delayed 0
+dict for {net pins} $early_pins {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
+        -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
+    incr delayed
+}
+set early_ports "[llength [concat {*}[dict values $early_pins]]] port registers over 30 ps ahead of the clk_core mean\
+    ([format %.1f [expr {$core_mean * 1e12}]] ps at SS), behind $delayed new clock buffers"
+step_done "early port registers"
+
+# Repair
+# With the same parasitics, sign-off read the register paths of run 04 within 1 ps of the flow and every port
+# path 6.5 ps worse, because it counts the port budgets from another register near the mean clock arrival. Hold
+# is repaired to that gap and no further. Setup keeps the margin that the route stage gave it.
+set hold_margin 7
+set setup_margin 20
+global_route -start_incremental
+repair_design -slew_margin 5 -cap_margin 5
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+set_case_analysis 0 [get_ports scan_en]
+if {[sta::worst_slack -corner slow -max] < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
+step_done "repair"
+
+# New and resized cells
+set changed {}
+set changed_names [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name] || [dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        lappend changed $inst
+        dict set changed_names $name 1
+    }
+}
+set removed 0
+foreach name [dict keys $masters_before] {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed
+    }
+}
+set hold_buffers [llength [lsearch -all -glob [dict keys $changed_names] hold*]]
+
+# Legalize the changed cells only
+# A site of padding either side keeps new cells from covering the pins of their neighbours, whose access
+# points the router would otherwise lose (DRT-1231).
+set rerouted {}
+set markers 0
+if {[llength $changed] || $removed} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed_names [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set padded [lmap inst $changed {sta::find_instance [$inst getName]}]
+    set_placement_padding -instances $padded -left 1 -right 1
+    detailed_placement
+    set_placement_padding -instances $padded -left 0 -right 0
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+    step_done "detailed placement"
+
+    # Reroute every net whose pins changed or moved, antenna diodes included
+    reroute_changed
+    global_route -end_incremental -congestion_report_file $reports/6_closure_congestion.rpt
+    repair_antennas -iterations 5
+    reroute_changed
+    check_antennas -report_file $reports/6_closure_antennas.txt
+    step_done "global route"
+
+    # Detailed route
+    # A pin that loses its access points to the new cells stops the router with DRT-1231. Its net is then
+    # rerouted from scratch too, which frees the pin, and the router runs again.
+    set drc_report $reports/6_closure_drc.rpt
+    for {set attempt 1} {1} {incr attempt} {
+        file delete $drc_report
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} break
+        set blocked_nets {}
+        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+            set inst [$block findInst [file dirname $pin]]
+            if {$inst eq "NULL"} continue
+            set iterm [$inst findITerm [file tail $pin]]
+            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+                lappend blocked_nets [$iterm getNet]
+            }
+        }
+        if {![string match *DRT-1231* $message] || ![llength $blocked_nets] || $attempt == 3} {
+            error "detailed route failed: $message"
+        }
+        set blocked_nets [lsort -unique $blocked_nets]
+        foreach net $blocked_nets {
+            destroy_wire $net
+            lappend rerouted [$net getName]
+        }
+        puts "closure: [llength $blocked_nets] nets with pins that lost their access points are rerouted"
+    }
+    step_done "detailed route"
+
+    if {[file exists $drc_report]} {
+        set drc [open $drc_report]
+        set markers [regexp -all -line {^\s*violation type:} [read $drc]]
+        close $drc
+    }
+    if {$markers > 0} {
+        write_db [file rootname $::env(OUTPUT_DB)]_markers.odb
+        error "detailed route left $markers markers, see $drc_report"
+    }
+}
+
+# The database is written before extraction, which rewrites the routed wires.
+write_db $::env(OUTPUT_DB)
+
+if {[llength $changed] || $removed} {
+    extract $::env(OUTPUT_DB) $spef
+}
+set after [summary $reports/6_closure_electrical.txt]
+report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_closure_paths.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_closure_hold.txt
+step_done "report"
+
+set report [open $reports/6_closure.txt w]
+puts $report "before: $before"
+puts $report "after: $after"
+puts $report "margins: hold $hold_margin ps, setup $setup_margin ps"
+puts $report "clock: $early_ports"
+puts $report "cells changed or added [llength $changed] ($hold_buffers hold buffers), removed $removed"
+puts $report "nets rerouted [llength [lsort -unique $rerouted]], detailed route markers $markers"
+puts $report "runtime by step (cumulative): [join $step_times {, }]"
+close $report
