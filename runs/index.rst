@@ -82,3 +82,33 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - not routed
      - not routed
+   * - `07_power_grid <07_power_grid.rst>`_
+     - ``492aa33`` (row clock gates)
+     - grid variants, IR on run 04's routed database, placement
+     - 40,063
+     - not run
+     - not run
+     - not run
+     - 0
+     - supply layers only
+     - not measured
+   * - `08_clock_tree <08_clock_tree.rst>`_
+     - ``492aa33`` (row clock gates)
+     - clock tree
+     - 40,063
+     - -4.1 (estimate)
+     - -4.1
+     - +5.2 at FF (estimate)
+     - not run
+     - not run
+     - not measured
+   * - `09_input_paths <09_input_paths.rst>`_
+     - ``492aa33``, run 04's tree and grid
+     - GDS, sign-off timing only
+     - 40,063
+     - +17.4 (sign-off)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0
+     - 8,012
