@@ -108,38 +108,55 @@ foreach inst [$block getInsts] {
 }
 step_done "extraction"
 
-# Early port registers
-# Port budgets count from the mean clock arrival, and a port register may sit at most 5% of the period
-# (47 ps) from it. The west input registers moved to their pins hang from early leaves, 44 ps ahead of the
-# mean in run 10, so every leaf net that clocks port registers more than 30 ps ahead gets one buffer in
-# front of those pins, about 15 ps at SS. Hold repair below then covers the input paths that this delays.
-set port_inputs [get_ports {in0_* in1_* sched*_alloc_valid sched*_alloc_addr* sched*_write_valid sched*_write_addr*
-    sched*_retry_ready out*_ready csr_req csr_write csr_addr* csr_wdata*}]
-set port_outputs [get_ports {out*_valid out*_data* out*_poison* out*_class* out*_slot* sched*_alloc_ready
-    sched*_alloc_slot* sched*_retry_valid sched*_retry_addr* sched*_retry_slot* csr_ack csr_rdata*}]
-set port_registers [dict create]
-foreach inst [concat [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
-    [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]] {
-    dict set port_registers [get_full_name $inst] 1
+# Incremental routing starts before any edit, so that every net the edits make gets its guides.
+global_route -start_incremental
+
+# Row clock nets
+# Each row gate drives the clock pins of its five register files, about 134 fF with the wire, which is over
+# the gate's 92 fF limit and gives 420 ps of slew at SS, and repair leaves clock nets alone. A BUFx16f beside
+# the gate takes the five pins.
+set dbu [$block getDbUnitsPerMicron]
+set row_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {completion_buffer\.bank\\?\[[01]\\?\]\.(write|read)_gate\.icg$} [$inst getName]]} continue
+    set net [[$inst findITerm GCLK] getNet]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$net getName]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name row_clock_$row_buffers -net_name row_clock_net_$row_buffers
+    incr row_buffers
 }
-set core_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
-set times [lmap {pin corners} $core_latencies {dict get $corners slow}]
-set core_mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-set early_pins [dict create]
-dict for {pin corners} $core_latencies {
-    if {[dict exists $port_registers [get_full_name [$pin instance]]] && [dict get $corners slow] < $core_mean - 30e-12} {
-        dict lappend early_pins [get_full_name [$pin net]] [get_full_name $pin]
+if {$row_buffers != 8} {
+    error "found $row_buffers row clock gates, expected 8"
+}
+step_done "row clock nets"
+
+# Long clock nets
+# A clock gate that the placement stage moved to its west enable pin clocks some of its registers far from
+# there, and their clock pins saw 69 ps of slew at TT in run 10, over the 60 ps limit. Every clock net with
+# register clock pins over 70 ps at SS gets a BUFx8 amid those pins, driving them.
+set clock_splits 0
+set slow_pins [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    if {[$pin net] ne "NULL" && [get_property $pin slew_max] > 70.0} {
+        dict lappend slow_pins [get_full_name [$pin net]] $pin
     }
 }
-set delayed 0
-dict for {net pins} $early_pins {
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $pins] \
-        -buffer_name clock_delay_$delayed -net_name clock_delay_net_$delayed
-    incr delayed
+dict for {name pins} $slow_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]] \
+        -buffer_name clock_split_$clock_splits -net_name clock_split_net_$clock_splits
+    incr clock_splits
 }
-set early_ports "[llength [concat {*}[dict values $early_pins]]] port registers over 30 ps ahead of the clk_core mean\
-    ([format %.1f [expr {$core_mean * 1e12}]] ps at SS), behind $delayed new clock buffers"
-step_done "early port registers"
+set slow_clock_pins [llength [concat {*}[dict values $slow_pins]]]
+step_done "long clock nets"
 
 # Repair
 # With the same parasitics, sign-off read the register paths of run 04 within 1 ps of the flow and every port
@@ -147,8 +164,40 @@ step_done "early port registers"
 # is repaired to that gap and no further. Setup keeps the margin that the route stage gave it.
 set hold_margin 7
 set setup_margin 20
-global_route -start_incremental
 repair_design -slew_margin 5 -cap_margin 5
+
+# Long wires
+# repair_design estimates the new nets only, so a routed wire whose own resistance gives a slew over the
+# limit is left as it is. Each such signal net gets a buffer halfway between its driver and the loads that
+# miss, which halves the wire on each side.
+set split_nets [dict create]
+utl::redirectStringBegin
+report_check_types -max_slew -violators
+set slew_report [utl::redirectStringEnd]
+foreach {line name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $slew_report] {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || [sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    dict lappend split_nets [get_full_name [$pin net]] $pin
+}
+set split 0
+dict for {name pins} $split_nets {
+    set db_net [sta::sta_to_db_net [[lindex $pins 0] net]]
+    set driver [lindex [lmap iterm [$db_net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    if {$driver eq ""} continue
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set x [expr {($driver_x + $sum_x / [llength $pins]) / 2.0 / $dbu}]
+    set y [expr {($driver_y + $sum_y / [llength $pins]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins -location [list $x $y] \
+        -buffer_name wire_split_$split -net_name wire_split_net_$split
+    incr split
+}
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 set_case_analysis 0 [get_ports scan_en]
@@ -264,7 +313,8 @@ set report [open $reports/6_closure.txt w]
 puts $report "before: $before"
 puts $report "after: $after"
 puts $report "margins: hold $hold_margin ps, setup $setup_margin ps"
-puts $report "clock: $early_ports"
+puts $report "row clock buffers: $row_buffers; clock pins over 70 ps at SS: $slow_clock_pins, behind $clock_splits new buffers"
+puts $report "long wires split: $split"
 puts $report "cells changed or added [llength $changed] ($hold_buffers hold buffers), removed $removed"
 puts $report "nets rerouted [llength [lsort -unique $rerouted]], detailed route markers $markers"
 puts $report "runtime by step (cumulative): [join $step_times {, }]"
