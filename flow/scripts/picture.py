@@ -5,7 +5,7 @@ import pya
 colours = {
     "die": 0x808080,
     "keepout": 0xff4040,
-    "macro": 0x4080ff,
+    "macro": 0x1a2a6c,
     "flop": 0xffc000,
     "cell": 0x30c050,
     "tap": 0x707070,
