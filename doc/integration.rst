@@ -196,7 +196,7 @@ Clock latency
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip must take the block's insertion delay into account when
-it balances its clock tree. Run 04 measured the following with extracted
+it balances its clock tree. Run 10 measured the following with extracted
 parasitics. The times count from the clock edge at the input of the
 ``BUFx2_ASAP7_75t_R`` that the constraints put on each clock pin, so they
 include that driver. Port registers are those that a functional port reaches
@@ -213,24 +213,24 @@ through logic, or that reach one.
      - furthest from the mean
    * - ``clk_core``
      - SS
-     - 359.3
-     - 318.5 to 386.3
-     - 40.8 ps (4.3% of the period)
+     - 386.6
+     - 342.0 to 405.8
+     - 44.6 ps (4.7% of the period)
    * - ``clk_core``
      - FF
-     - 210.3
-     - 182.9 to 226.6
-     - 27.4 ps (2.9%)
+     - 227.8
+     - 201.1 to 241.6
+     - 26.7 ps (2.8%)
    * - ``clk_csr``
      - SS
-     - 188.8
-     - 178.9 to 192.3
-     - 9.9 ps (0.2%)
+     - 192.9
+     - 182.6 to 196.4
+     - 10.2 ps (0.3%)
    * - ``clk_csr``
      - FF
-     - 107.4
-     - 102.6 to 110.0
-     - 4.8 ps (0.1%)
+     - 109.6
+     - 104.1 to 111.8
+     - 5.5 ps (0.1%)
 
 The Liberty models include the block's clock tree in their arcs, counted
 from the block's clock pin, so a chip timed with propagated clocks needs no
@@ -270,9 +270,11 @@ To shift, hold ``test_mode`` and ``scan_en`` high and run both clock pins at
 the ``clk_core`` flops through a lockup latch (``scan_lockup_0``), so both
 clocks may be driven from one tester clock.
 
-In run 04 the eight chains held 9,136 scan flops, 1,142 in each chain (chain
+In run 10 the eight chains held 9,136 scan flops, 1,142 in each chain (chain
 0 has 86 ``clk_csr`` flops, then the lockup latch, then 1,056 ``clk_core``
-flops). A bit shifted through any chain arrives at ``scan_out`` uninverted.
+flops). The chains are stitched again after the clock tree, so their order
+follows the clock leaves, not the placement alone, and the chain list of a
+build is in its ``reports/scan_chains.tsv``. A bit shifted through any chain arrives at ``scan_out`` uninverted.
 The reset synchronizers' asynchronous stages are not scanned.
 
 Power and keep-out
@@ -291,8 +293,11 @@ supply.
 The block's static IR drop is analysed with ideal sources at those feed
 points. The chip grid's own drop up to the feed points adds to the block's,
 so the chip's budget for this block must leave room for both. The limit for
-the two together is 3% of 0.63 V (18.9 mV) on each rail, and the block's own
-share is given in the sign-off record (see the README).
+the two together is 3% of 0.63 V (18.9 mV) on each rail. The block's own
+static drop in run 10 is 1.48% on VDD and 1.40% on VSS (9.3 mV and 8.8 mV) at 125.2 mW on the testbench's sustained
+workload, which leaves about 9.6 mV for the chip grid up to the feed points.
+The macros' power rests on a placeholder Liberty view with 2 mW and 1 mW
+added to each macro, so these figures are estimates.
 
 The southwest keep-out, a W/5 square (46.44 um on a side), holds the
 channel's process and thermal monitor. It is free of cells and of routing on

@@ -112,3 +112,13 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 8,012
+   * - `10_integrated_signoff <10_integrated_signoff.rst>`_
+     - ``c14d408``, row clock gates
+     - GDS, whole sign-off: SIGNOFF PASS
+     - 40,063
+     - +11.5 (sign-off)
+     - 0
+     - +3.0 at FF (sign-off)
+     - 0
+     - 0
+     - 7,647
