@@ -179,5 +179,8 @@ mean clock arrival. The change order's new gate sits on the R5 to R6 class
 path, which has hundreds of picoseconds to spare, so the margin there is not
 needed (run 11).
 
-Not run here: the hand-off views (``make views``) and ``make model``.
+``make views-tansy_ecc`` then built the frozen design's views from this
+database, and the view check passed (SS, TT and FF models read, with setup,
+hold and clock-to-output arcs at every port group, and each corner's
+clock-to-output in order). ``make model`` was not run here.
 
