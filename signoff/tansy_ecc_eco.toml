@@ -11,7 +11,38 @@ gds = "build/eco/final/tansy_ecc_eco.gds"
 [frozen]
 start = "build/flow/final/tansy_ecc.odb"
 keep = ["outline", "pins", "pin_order", "ports", "netlist", "placement", "clock_tree"]
-except = []
+# the new cones (eco_*), the rewired registers and macros, and the old cone cells swept as dead
+except = [
+    "_37829_",
+    "_37830_",
+    "_37831_",
+    "_44069_",
+    "_44070_",
+    "_44071_",
+    "_44072_",
+    "_44073_",
+    "_44074_",
+    "_44075_",
+    "_47654_",
+    "_47657_",
+    "_47658_",
+    "_47659_",
+    "eco_*",
+    "lane0.completion_buffer.bank[0].col[4].macro.macro",
+    "lane0.completion_buffer.bank[0].col[4].macro.macro_4001",
+    "lane0.completion_buffer.bank[1].col[4].macro.macro",
+    "lane0.completion_buffer.bank[1].col[4].macro.macro_4059",
+    "lane0.retire.output_word[261]$_DFF_P_",
+    "lane0.retire.skid_0[261]$_DFF_P_",
+    "lane0.retire.skid_1[261]$_DFF_P_",
+    "lane1.completion_buffer.bank[0].col[4].macro.macro",
+    "lane1.completion_buffer.bank[0].col[4].macro.macro_4117",
+    "lane1.completion_buffer.bank[1].col[4].macro.macro",
+    "lane1.completion_buffer.bank[1].col[4].macro.macro_4175",
+    "lane1.retire.output_word[261]$_DFF_P_",
+    "lane1.retire.skid_0[261]$_DFF_P_",
+    "lane1.retire.skid_1[261]$_DFF_P_",
+]
 reason = "the change order adds the new cones of the changed endpoints (eco_*), reconnects the registers and macro pins whose logic changed, and removes the cells that only the old cones used, the tie cells of the newly written spare bit among them"
 
 [[macro]]
@@ -78,3 +109,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_csr_n"]
 modes = ["shift"]
 reason = "test_mode routes the reset pins around their synchronizers in shift mode, and the tester changes them only between shift cycles"
+
+# at most 2% of the frozen design's 49,584 standard cells (run 10) added, removed or moved
+[[goal]]
+figure = "eco_cells_changed"
+value = "cells_added + cells_removed + cells_moved"
+max = 991
