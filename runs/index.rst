@@ -122,3 +122,13 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,647
+   * - `11_change_order_eco <11_change_order_eco.rst>`_
+     - ``c14d408`` with ``eco/*.patch``
+     - ECO on run 10, whole sign-off: SIGNOFF PASS
+     - 39,688
+     - +10.0 (sign-off)
+     - 0
+     - +2.9 at FF (sign-off)
+     - 0
+     - 0
+     - 7,650

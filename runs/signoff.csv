@@ -16,3 +16,21 @@ tansy_ecc,synth_cells,40063
 tansy_ecc,throughput_gbps,68
 tansy_ecc,timed_endpoints,41252
 tansy_ecc,wire_length_um,430861
+tansy_ecc_eco,bench_cycles,18659
+tansy_ecc_eco,bench_latency_cycles,7
+tansy_ecc_eco,bench_sectors_per_cycle,2
+tansy_ecc_eco,cell_area_um2,7649.83
+tansy_ecc_eco,core_area_um2,25472.4
+tansy_ecc_eco,die_area_um2,26958.4
+tansy_ecc_eco,eco_cells_changed,68
+tansy_ecc_eco,excepted_endpoints,4824
+tansy_ecc_eco,exceptions,19
+tansy_ecc_eco,hold_slack_ns,0.002917
+tansy_ecc_eco,max_delays_ns,14.941
+tansy_ecc_eco,period_ns,0.941
+tansy_ecc_eco,power_mw,125.228
+tansy_ecc_eco,setup_slack_ns,0.010033
+tansy_ecc_eco,synth_cells,39688
+tansy_ecc_eco,throughput_gbps,68
+tansy_ecc_eco,timed_endpoints,41260
+tansy_ecc_eco,wire_length_um,431688
