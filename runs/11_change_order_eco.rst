@@ -56,7 +56,8 @@ without a DRT-1231 retry. ``signoff run signoff/tansy_ecc_eco.toml -j 10
 runs, and coverage and mutants passed. Our own checks passed on the change
 order: the four-state reset run on the patched RTL, the scan shift through the
 eight chains of the ECO netlist, and the targets script on the ECO database.
-The change order's views were not built.
+``make views-tansy_ecc_eco`` then built the change order's views from the ECO
+database, and the view check passed.
 
 What went wrong
 ===============
