@@ -109,7 +109,7 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 
 # Repair against extracted parasitics, then an incremental route of what changed
 $(STAMPS)/6_closure.sha: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call hash_stamp,$< flow/scripts/closure.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/closure.tcl flow/scripts/closure_route.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/6_closure.odb: $(STAMPS)/6_closure.sha
 	$(call timed,6_closure,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/closure.tcl)

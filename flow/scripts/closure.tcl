@@ -7,6 +7,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
 set step_times {}
+set route_tries {}
+set script_dir [file dirname [file normalize [info script]]]
 
 proc step_done {name} {
     global step_times start_time
@@ -257,52 +259,94 @@ if {[llength $changed] || $removed} {
     step_done "global route"
 
     # Detailed route
-    # A pin that loses its access points to the new cells stops the router with DRT-1231. Its net is then
-    # rerouted from scratch too, which frees the pin, and the router runs again.
+    # Each try runs in a session of its own (closure_route.tcl) from the same globally routed database, so
+    # that no try starts from what a stopped one left. A pin that loses its access points to the new cells
+    # stops the router with DRT-1231; its net's wires are then destroyed too in the next try, which frees
+    # the pin. In run 12 a third try in one session, after two such stops, left 461 markers that the router
+    # no longer worked on. A try that ends with markers, or a third DRT-1231 stop, is therefore followed by
+    # one try that routes every signal net again from its guides, as the route stage does.
+    set groute_db [file rootname $::env(OUTPUT_DB)]_groute.odb
+    set routed_db [file rootname $::env(OUTPUT_DB)]_routed.odb
+    write_db $groute_db
+    step_done "global route written"
     set drc_report $reports/6_closure_drc.rpt
-    for {set attempt 1} {1} {incr attempt} {
-        file delete $drc_report
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} break
-        set blocked_nets {}
-        foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-            set inst [$block findInst [file dirname $pin]]
-            if {$inst eq "NULL"} continue
-            set iterm [$inst findITerm [file tail $pin]]
-            if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                lappend blocked_nets [$iterm getNet]
+    set extra_pins $reports/6_closure_route_pins.txt
+    file delete $extra_pins $routed_db
+    set route_script [file join $script_dir closure_route.tcl]
+    set routed 0
+    for {set try 1} {$try <= 4} {incr try} {
+        set all [expr {$try == 4 ? 1 : 0}]
+        set log $reports/6_closure_route_$try.log
+        set result_file $reports/6_closure_route_$try.txt
+        file delete $result_file
+        catch {exec env INPUT_DB=$groute_db OUTPUT_DB=$routed_db ROUTE_EXTRA_PINS=$extra_pins ROUTE_ALL=$all \
+                   ROUTE_DRC=$drc_report ROUTE_RESULT=$result_file \
+                   openroad -no_init -threads [ord::thread_count] -exit $route_script > $log 2>@1}
+        set file [open $log]
+        set route_log [read $file]
+        close $file
+        set pins [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {set pin}]
+        if {[file exists $result_file]} {
+            set file [open $result_file]
+            regexp {^markers ([0-9]+)} [read $file] match markers
+            close $file
+            lappend route_tries "try $try[expr {$all ? " (every net)" : ""}]: $markers markers"
+            step_done "detailed route try $try"
+            if {$markers == 0} {
+                set routed 1
+                break
+            }
+            if {!$all} {
+                set try 3
+                continue
+            }
+        } elseif {[llength $pins] && !$all} {
+            set file [open $extra_pins a]
+            puts $file [join [lsort -unique $pins] \n]
+            close $file
+            lappend route_tries "try $try: DRT-1231 on [llength [lsort -unique $pins]] pins"
+            step_done "detailed route try $try"
+            puts "closure: try $try stopped on [llength [lsort -unique $pins]] pins without access points, whose nets are rerouted"
+            continue
+        }
+        break
+    }
+    if {!$routed} {
+        if {[file exists $routed_db]} {
+            file rename -force $routed_db [file rootname $::env(OUTPUT_DB)]_markers.odb
+        }
+        error "detailed route failed: [join $route_tries {; }]; see $reports/6_closure_route_*.log and $drc_report"
+    }
+    # The nets that the tries rerouted besides the changed ones
+    if {$all} {
+        foreach net [$block getNets] {
+            if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                lappend rerouted [$net getName]
             }
         }
-        if {![string match *DRT-1231* $message] || ![llength $blocked_nets] || $attempt == 3} {
-            error "detailed route failed: $message"
+    } elseif {[file exists $extra_pins]} {
+        set file [open $extra_pins]
+        foreach pin [split [read $file] \n] {
+            if {$pin eq ""} continue
+            set slash [string last / $pin]
+            set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
+            if {[$iterm getNet] ne "NULL"} {
+                lappend rerouted [[$iterm getNet] getName]
+            }
         }
-        set blocked_nets [lsort -unique $blocked_nets]
-        foreach net $blocked_nets {
-            destroy_wire $net
-            lappend rerouted [$net getName]
-        }
-        puts "closure: [llength $blocked_nets] nets with pins that lost their access points are rerouted"
-    }
-    step_done "detailed route"
-
-    if {[file exists $drc_report]} {
-        set drc [open $drc_report]
-        set markers [regexp -all -line {^\s*violation type:} [read $drc]]
-        close $drc
-    }
-    if {$markers > 0} {
-        write_db [file rootname $::env(OUTPUT_DB)]_markers.odb
-        error "detailed route left $markers markers, see $drc_report"
+        close $file
     }
 }
 
-# The database is written before extraction, which rewrites the routed wires.
-write_db $::env(OUTPUT_DB)
-
+# The routed database comes from the try that passed; this session holds the same netlist and placement
+# without the new wires. Extraction reads the routed database, and rewrites its wires, so it runs after the
+# copy, in a session of its own.
 if {[llength $changed] || $removed} {
+    file copy -force $routed_db $::env(OUTPUT_DB)
+    file delete $routed_db $groute_db
     extract $::env(OUTPUT_DB) $spef
+} else {
+    write_db $::env(OUTPUT_DB)
 }
 set after [summary $reports/6_closure_electrical.txt]
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_closure_paths.txt
@@ -317,5 +361,6 @@ puts $report "row clock buffers: $row_buffers; clock pins over 70 ps at SS: $slo
 puts $report "long wires split: $split"
 puts $report "cells changed or added [llength $changed] ($hold_buffers hold buffers), removed $removed"
 puts $report "nets rerouted [llength [lsort -unique $rerouted]], detailed route markers $markers"
+puts $report "detailed route tries: [expr {[llength $route_tries] ? [join $route_tries {; }] : {none}}]"
 puts $report "runtime by step (cumulative): [join $step_times {, }]"
 close $report
