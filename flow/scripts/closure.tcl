@@ -136,10 +136,14 @@ step_done "row clock nets"
 # Long clock nets
 # A clock gate that the placement stage moved to its west enable pin clocks some of its registers far from
 # there, and their clock pins saw 69 ps of slew at TT in run 10, over the 60 ps limit. Every clock net with
-# register clock pins over 70 ps at SS gets a BUFx8 amid those pins, driving them.
+# register clock pins over 70 ps at SS gets a BUFx8 amid those pins, driving them. The macros' clock pins
+# are left out: their row clock buffers above drive them, and a BUFx8 amid a row's five register files took
+# them onto a new net without parasitics, so that hold repair saw their clock 184 ps early at FF and left
+# -32.2 ps (run 12).
 set clock_splits 0
 set slow_pins [dict create]
 foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
     if {[$pin net] ne "NULL" && [get_property $pin slew_max] > 70.0} {
         dict lappend slow_pins [get_full_name [$pin net]] $pin
     }
