@@ -132,3 +132,33 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,650
+   * - `12_clean_signoff <12_clean_signoff.rst>`_ a
+     - ``fc96c53``
+     - closure stage: 461 router markers
+     - 40,063
+     - not routed
+     - not routed
+     - not routed
+     - 0
+     - 461 markers
+     - not measured
+   * - `12_clean_signoff <12_clean_signoff.rst>`_ b
+     - ``14ee9f5``, closure at ``88e3bbd``
+     - both levels, whole sign-off: SIGNOFF PASS
+     - 40,063
+     - +7.3 (sign-off)
+     - 0
+     - +2.5 at FF (sign-off)
+     - 0
+     - 0
+     - 7,646
+   * - `12_clean_signoff <12_clean_signoff.rst>`_ c
+     - ``88e3bbd``, release 1.0
+     - both levels, whole sign-off and ``--release``: SIGNOFF PASS
+     - 40,063
+     - +7.3 (sign-off)
+     - 0
+     - +2.5 at FF (sign-off)
+     - 0
+     - 0
+     - 7,646
