@@ -95,7 +95,8 @@ $(FLOW_BUILD)/4_place.odb: $(STAMPS)/4_place.sha
 
 # Clock tree, routing and final views (own stages)
 $(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
-	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl \
+	  flow/scripts/stage_check.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
 	$(call timed,5_cts,INPUT_DB=$(FLOW_BUILD)/4_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl)
@@ -109,13 +110,15 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 
 # Repair against extracted parasitics, then an incremental route of what changed
 $(STAMPS)/6_closure.sha: $(FLOW_BUILD)/6_route.odb FORCE
-	$(call hash_stamp,$< flow/scripts/closure.tcl flow/scripts/closure_route.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/closure.tcl flow/scripts/closure_route.tcl flow/scripts/corners.tcl \
+	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/6_closure.odb: $(STAMPS)/6_closure.sha
 	$(call timed,6_closure,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/closure.tcl)
 
 $(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_closure.odb FORCE
-	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl $(SDC_FILE),)
+	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl \
+	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl $(SDC_FILE),)
 
 $(FINAL)/tansy_ecc.odb: $(STAMPS)/6_final.sha
 	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_closure.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
@@ -176,7 +179,7 @@ bench:
 	signoff run signoff/tansy_ecc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # What CI runs on every landing
-test: bench flow early check-placed check-reset
+test: bench flow early check-placed check-reset check-stage
 
 # The whole sign-off of both levels from a clean checkout: the frozen design to GDS, the change order's
 # ECO on it, our own checks on both, then the sign-off command on both. Every check runs even when an
@@ -193,7 +196,7 @@ signoff: gds eco-final
 	exit $$status
 
 # Own checks of what the sign-off command doesn't judge
-.PHONY: check-reset check-scan check-targets check-placed check-selftest
+.PHONY: check-reset check-scan check-targets check-placed check-stage check-selftest
 
 check-reset:
 	tests/reset_x.sh
@@ -220,8 +223,12 @@ check-eco-scan: $(ECO_FINAL)/tansy_ecc_eco.odb
 check-eco-targets: $(ECO_FINAL)/tansy_ecc_eco.odb
 	tests/targets.sh $(FLOW_BUILD) $<
 
+# The stop that ends the closure, final and change-order stages on a violation, on bad reports
+check-stage:
+	tclsh tests/stage_check.tcl
+
 # Each own check once on a bad input, to show that it can fail
-check-selftest:
+check-selftest: check-stage
 	tests/reset_x.sh --self-test
 	tests/scan_shift.sh --self-test $(FLOW_BUILD)/6_final.v
 	tests/targets.sh --self-test

@@ -52,8 +52,10 @@ $(ECO_WORK)/edits.txt: $(ECO_BUILD)/synth/tansy_ecc.v $(ECO_START) flow/scripts/
 	  --work $(ECO_WORK)/cones --edits $@ --report $(ECO_REPORTS)/eco_cones.txt)
 	@head -3 $(ECO_REPORTS)/eco_cones.txt
 
-# Edits, sweep, placement of the new cells, closure round and incremental global route
-$(ECO_WORK)/eco_placed.odb: $(ECO_WORK)/edits.txt $(ECO_START) flow/scripts/eco_edit.tcl flow/scripts/corners.tcl $(SDC_FILE)
+# Edits, sweep, placement of the new cells, electrical repair of their nets, closure round and incremental
+# global route
+$(ECO_WORK)/eco_placed.odb: $(ECO_WORK)/edits.txt $(ECO_START) flow/scripts/eco_edit.tcl flow/scripts/corners.tcl \
+	  flow/scripts/stage_check.tcl $(SDC_FILE)
 	$(call eco_timed,eco_edit,INPUT_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) EDITS=$< OUTPUT_DB=$@ \
 	  ECO_REPORTS=$(ECO_REPORTS) $(OPENROAD) flow/scripts/eco_edit.tcl)
 	@head -4 $(ECO_REPORTS)/eco_edit.txt
@@ -76,7 +78,8 @@ $(ECO_WORK)/eco_routed.odb: $(ECO_WORK)/eco_placed.odb flow/scripts/eco_route.tc
 	done; exit 1
 
 # Fill, views, SPEF and the count against the start
-$(ECO_FINAL)/tansy_ecc_eco.odb: $(ECO_WORK)/eco_routed.odb flow/scripts/eco_final.tcl
+$(ECO_FINAL)/tansy_ecc_eco.odb: $(ECO_WORK)/eco_routed.odb flow/scripts/eco_final.tcl flow/scripts/stage_check.tcl \
+	  flow/scripts/cut_resistance.tcl
 	$(call eco_timed,eco_final,INPUT_DB=$< FINAL_DIR=$(ECO_FINAL) ECO_REPORTS=$(ECO_REPORTS) \
 	  START_CELLS=$(ECO_REPORTS)/start_cells.txt START_CONNECTIONS=$(ECO_REPORTS)/start_connections.txt \
 	  $(OPENROAD) flow/scripts/eco_final.tcl)

@@ -11,7 +11,8 @@ gds = "build/eco/final/tansy_ecc_eco.gds"
 [frozen]
 start = "build/flow/final/tansy_ecc.odb"
 keep = ["outline", "pins", "pin_order", "ports", "netlist", "placement", "clock_tree"]
-# the new cones (eco_*), the rewired registers and macros, and the old cone cells swept as dead
+# the new cones and the buffers that repair their nets (eco_*), the rewired registers and macros, and the old
+# cone cells swept as dead
 except = [
     "_37829_",
     "_37830_",
@@ -43,7 +44,7 @@ except = [
     "lane1.retire.skid_0[261]$_DFF_P_",
     "lane1.retire.skid_1[261]$_DFF_P_",
 ]
-reason = "the change order adds the new cones of the changed endpoints (eco_*), reconnects the registers and macro pins whose logic changed, and removes the cells that only the old cones used, the tie cells of the newly written spare bit among them"
+reason = "the change order adds the new cones of the changed endpoints and the buffers that repair their nets (eco_*), reconnects the registers and macro pins whose logic changed, and removes the cells that only the old cones used, the tie cells of the newly written spare bit among them"
 
 [[macro]]
 name = "fakeregfile_128x64"

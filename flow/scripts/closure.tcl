@@ -2,6 +2,7 @@
 
 set start_time [clock seconds]
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/stage_check.tcl
 read_db $::env(INPUT_DB)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -67,14 +68,13 @@ proc reroute_changed {} {
 }
 
 # Extraction as sign-off does it
-# The technology LEF gives the cuts no resistance, so they take the platform's via values first. Extraction
-# rewrites the routed wires, and the router then finds every net broken, so it runs in a session of its own.
+# Extraction rewrites the routed wires, and the router then finds every net broken, so it runs in a session
+# of its own.
 proc extract {db spef} {
     set rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-    set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
     exec openroad -no_init -threads [ord::thread_count] -exit << "
         read_db $db
-        foreach {layer ohms} {$cut_ohms} { \[\[ord::get_db_tech\] findLayer \$layer\] setResistance \$ohms }
+        source $::script_dir/cut_resistance.tcl
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $rules
         write_spef $spef
@@ -366,5 +366,10 @@ puts $report "long wires split: $split"
 puts $report "cells changed or added [llength $changed] ($hold_buffers hold buffers), removed $removed"
 puts $report "nets rerouted [llength [lsort -unique $rerouted]], detailed route markers $markers"
 puts $report "detailed route tries: [expr {[llength $route_tries] ? [join $route_tries {; }] : {none}}]"
+# Nothing is left to the final stage, which only fills, so any violation stops the flow here.
+set violations [stage_violations $reports/6_closure_electrical.txt [list "setup at SS" [worst max slow] \
+    "hold at FF" [worst min fast] "hold at SS" [worst min slow]]]
+puts $report "violations left: [expr {[llength $violations] ? [join $violations {; }] : {none}}]"
 puts $report "runtime by step (cumulative): [join $step_times {, }]"
 close $report
+stop_on_violations closure $violations [list $::env(OUTPUT_DB)]

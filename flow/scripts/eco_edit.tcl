@@ -2,6 +2,7 @@
 
 set start_time [clock seconds]
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/stage_check.tcl
 read_db $::env(INPUT_DB)
 set_dont_use $::env(DONT_USE_CELLS)
 set db [ord::get_db]
@@ -323,6 +324,81 @@ legalize_new $block $start_masters
 set after_edits [timing_summary]
 step_done "placement"
 
+# Electrical repair of the change order's nets
+# The start's parasitics hold only the start's wires, so every net whose pins the edits changed is estimated
+# from placement, and every other net, and every cell of the start, is held for the repair, so that resizing
+# falls on new cells only. Margins are the closure stage's. A rebuild of release 1.0 left eco_1, an INVx1 on the spare bit of
+# two register files, at 328.9 ps of slew against 320 at SS. The start's parasitics are read again for the
+# closure round.
+set electrical_nets {}
+dict for {name pins} [net_signatures $block] {
+    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne $pins} {
+        lappend electrical_nets $name
+    }
+}
+set held_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $electrical_nets} continue
+    $net setDoNotTouch 1
+    lappend held_nets $net
+}
+# Repair refuses a buffer in front of a held load, so the start's cells that an estimated net reaches
+# stay free. Their own outputs are on held nets, which repair never sizes for.
+set reached [dict create]
+foreach name $electrical_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+        if {[$iterm isInputSignal]} {
+            dict set reached [[$iterm getInst] getName] 1
+        }
+    }
+}
+set held_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_masters [$inst getName]] && ![dict exists $reached [$inst getName]]} {
+        $inst setDoNotTouch 1
+        lappend held_cells $inst
+    }
+}
+set masters_before_repair [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before_repair [$inst getName] [[$inst getMaster] getName]
+}
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.txt
+set estimated_violations {}
+foreach violation [stage_violations $reports/eco_electrical_before.txt {}] {
+    regexp {on (\S+):} $violation match pin_name
+    set pin [sta::find_pin $pin_name]
+    if {$pin ne "NULL" && [$pin net] ne "NULL" && [[sta::sta_to_db_net [$pin net]] getName] in $electrical_nets} {
+        lappend estimated_violations $violation
+    }
+}
+repair_design -slew_margin 5 -cap_margin 5
+set repair_buffers 0
+set repair_resized 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before_repair $name]} {
+        incr repair_buffers
+    } elseif {[dict get $masters_before_repair $name] ne [[$inst getMaster] getName]} {
+        incr repair_resized
+    }
+}
+foreach net $held_nets {
+    $net setDoNotTouch 0
+}
+foreach inst $held_cells {
+    $inst setDoNotTouch 0
+}
+if {$repair_buffers || $repair_resized} {
+    legalize_new $block $start_masters
+}
+read_spef -corner slow $::env(START_SPEF)
+read_spef -corner fast $::env(START_SPEF)
+set electrical_repair "[llength $electrical_nets] nets estimated, [llength $estimated_violations] violations\
+    ([join $estimated_violations {; }]), $repair_resized cells resized, $repair_buffers buffers added"
+step_done "electrical repair"
+
 # Closure round
 # Only what the edits made worse than at the start, and below the limit, is repaired.
 set repairs {}
@@ -340,6 +416,15 @@ if {[llength $repairs] > 0} {
 }
 set after_repair [timing_summary]
 step_done "closure"
+
+# Repair buffers take the name eco_repair_*, so that the [frozen] list's eco_* covers them.
+set repair_cells 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_masters [$inst getName]] && ![string match eco_* [$inst getName]]} {
+        $inst rename eco_repair_$repair_cells
+        incr repair_cells
+    }
+}
 
 # Wires of every net whose pins changed or moved
 set rerouted {}
@@ -365,6 +450,7 @@ foreach inst [$block getInsts] {
 set report [open $reports/eco_edit.txt w]
 puts $report "start: $at_start"
 puts $report "after the edits: $after_edits"
+puts $report "electrical repair of the change order's nets: $electrical_repair"
 puts $report "after the closure round ([expr {[llength $repairs] ? [join $repairs {, }] : {no repair}}]): $after_repair"
 puts $report "cells added $new_cells (edit list [llength $added]), removed [llength $removed], nets rerouted [llength $rerouted]"
 puts $report "removed: [join $removed { }]"

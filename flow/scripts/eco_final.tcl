@@ -2,6 +2,7 @@
 
 set start_time [clock seconds]
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/stage_check.tcl
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set reports $::env(ECO_REPORTS)
@@ -34,6 +35,7 @@ write_def $final/tansy_ecc_eco.def
 write_verilog $final/tansy_ecc_eco.v
 
 # Parasitics
+source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $final/tansy_ecc_eco.spef
@@ -144,5 +146,9 @@ puts $report "setup WNS $setup_slack ps, TNS $setup_total ps (SS, func, extracte
 puts $report "hold WNS $hold_fast ps at FF, $hold_slow ps at SS"
 puts $report "moved: [join $moved { }]"
 puts $report "resized: [join $resized { }]"
+set violations [stage_violations $reports/eco_final_electrical.txt [list "setup at SS" $setup_slack \
+    "hold at FF" $hold_fast "hold at SS" $hold_slow]]
+puts $report "violations left: [expr {[llength $violations] ? [join $violations {; }] : {none}}]"
 puts $report "runtime [expr {[clock seconds] - $start_time}] s"
 close $report
+stop_on_violations "change order" $violations [list $final/tansy_ecc_eco.odb]

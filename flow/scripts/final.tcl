@@ -2,6 +2,7 @@
 
 set start_time [clock seconds]
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/stage_check.tcl
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set reports $::env(FLOW_REPORTS)
@@ -37,6 +38,7 @@ write_verilog [file rootname $::env(OUTPUT_DB)].v
 
 # Parasitics
 # The platform has one set of extraction rules, so both corners read the same SPEF.
+source [file dirname [info script]]/cut_resistance.tcl
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $final/tansy_ecc.spef
@@ -75,5 +77,9 @@ puts $report "hold WNS $hold_fast ps, TNS $hold_fast_total ps at FF; WNS $hold_s
 puts $report ""
 puts $report [string trim $skew_log]
 puts $report ""
+set violations [stage_violations $reports/6_final_electrical.txt [list "setup at SS" $setup_slack \
+    "hold at FF" $hold_fast "hold at SS" $hold_slow]]
+puts $report "violations left: [expr {[llength $violations] ? [join $violations {; }] : {none}}]"
 puts $report "runtime [expr {[clock seconds] - $start_time}] s"
 close $report
+stop_on_violations final $violations [list $::env(OUTPUT_DB)]

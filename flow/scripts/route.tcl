@@ -102,6 +102,14 @@ puts $report "after global route: $at_global_route"
 puts $report "after repair: $after_repair"
 puts $report "west inputs after repair: $west_inputs"
 puts $report "detailed route markers: $markers"
+# Timing that misses here is left to the closure stage, which repairs against extracted parasitics.
+set left {}
+foreach {name slack} [list "setup at SS" [worst max slow] "hold at FF" [worst min fast] "hold at SS" [worst min slow]] {
+    if {$slack < 0} {
+        lappend left "$name $slack ps"
+    }
+}
+puts $report "left to the closure stage: [expr {[llength $left] ? [join $left {; }] : {none}}]"
 puts $report "runtime by step (cumulative): [join $step_times {, }]"
 close $report
 

@@ -1,0 +1,5 @@
+# Cut resistances for extraction
+# The technology LEF gives the cuts no resistance, so extraction takes the platform's via values, as sign-off does.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
