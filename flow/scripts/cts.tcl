@@ -2,6 +2,7 @@
 
 set start_time [clock seconds]
 source [file dirname [info script]]/corners.tcl
+source [file dirname [info script]]/stage_check.tcl
 read_db $::env(INPUT_DB)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -333,8 +334,9 @@ set_case_analysis 0 [get_ports scan_en]
 step_done "hold repair"
 
 # Detailed placement
+# No optimize_mirroring: on one input it flipped different cells from one run to the next (run 13), and the
+# stage would then not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 step_done "detailed placement"
@@ -384,5 +386,10 @@ dict for {key group} $macro_groups {
         [dict get $group target slow] [dict get $group arrival slow]]
 }
 puts $report ""
+# The row gates' clock nets are left over their limits for the closure stage's row clock buffers, and timing
+# for the route stage's repair with routed wires.
+set left [stage_violations $reports/5_cts_electrical.txt [list "setup at SS" $setup_slack "hold at FF" $hold_fast \
+    "hold at SS" $hold_slow]]
+puts $report "left to the route and closure stages: [expr {[llength $left] ? [join $left {; }] : {none}}]"
 puts $report "runtime by step (cumulative): [join $step_times {, }]"
 close $report

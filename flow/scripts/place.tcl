@@ -155,8 +155,9 @@ global_connect
 step_done "repair_design"
 
 # Detailed placement
+# No optimize_mirroring: on one input it flipped different cells from one run to the next (run 13), and the
+# stage would then not repeat.
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 step_done "detailed placement"
 
