@@ -6,8 +6,12 @@ SHELL := /bin/bash
 # Flow
 include flow/config.mk
 
-NUM_CORES := 8
 FLOW_BUILD := $(CURDIR)/build/flow
+
+# Every stage from placement on takes the thread count into its settings, since the tools' results depend
+# on it. Without NUM_CORES on the command line, make takes the one that the build was made with, so that a
+# later make of one target (eco-final, say) doesn't rebuild the frozen design.
+NUM_CORES := $(or $(file < $(FLOW_BUILD)/num_cores),8)
 STAMPS := $(FLOW_BUILD)/stamps
 LOGS := $(FLOW_BUILD)/logs
 export FLOW_REPORTS := $(FLOW_BUILD)/reports
@@ -51,7 +55,7 @@ flow: place floorplan-check
 synth: $(FLOW_BUILD)/1_synth.odb
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
 pdn: $(FLOW_BUILD)/3_pdn.odb
-place: $(FLOW_BUILD)/4_place.odb
+place: $(FLOW_BUILD)/4_place.odb $(FLOW_REPORTS)/4_place.png
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 closure: $(FLOW_BUILD)/6_closure.odb
@@ -87,11 +91,14 @@ $(FLOW_BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
 	  { echo "signoff/power_sources.toml is stale: copy $(FLOW_REPORTS)/power_sources.toml"; rm $@; exit 1; }
 
 $(STAMPS)/4_place.sha: $(FLOW_BUILD)/3_pdn.odb FORCE
-	$(call hash_stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/libraries.tcl flow/scripts/picture.py $(SDC_FILE),$(PLACE_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/libraries.tcl $(SDC_FILE),$(PLACE_SETTINGS))
+	@echo $(NUM_CORES) > $(FLOW_BUILD)/num_cores
 
 $(FLOW_BUILD)/4_place.odb: $(STAMPS)/4_place.sha
 	$(call timed,4_place,INPUT_DB=$(FLOW_BUILD)/3_pdn.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/place.tcl)
-	klayout -zz -rd boxes=$(FLOW_REPORTS)/4_place_boxes.txt -rd picture=$(FLOW_REPORTS)/4_place.png -r flow/scripts/picture.py
+
+$(FLOW_REPORTS)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/scripts/picture.py
+	klayout -zz -rd boxes=$(FLOW_REPORTS)/4_place_boxes.txt -rd picture=$@ -r flow/scripts/picture.py
 
 # Clock tree, routing and final views (own stages)
 $(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
@@ -111,7 +118,7 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 # Repair against extracted parasitics, then an incremental route of what changed
 $(STAMPS)/6_closure.sha: $(FLOW_BUILD)/6_route.odb FORCE
 	$(call hash_stamp,$< flow/scripts/closure.tcl flow/scripts/closure_route.tcl flow/scripts/corners.tcl \
-	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl flow/scripts/route_pins.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/6_closure.odb: $(STAMPS)/6_closure.sha
 	$(call timed,6_closure,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/closure.tcl)

@@ -63,7 +63,7 @@ $(ECO_WORK)/eco_placed.odb: $(ECO_WORK)/edits.txt $(ECO_START) flow/scripts/eco_
 # Detailed route
 # A pin that loses its access points stops the router (DRT-1231) even on a net that was not touched. Such
 # pins are collected from the log, and the route starts again with their nets' wires destroyed too.
-$(ECO_WORK)/eco_routed.odb: $(ECO_WORK)/eco_placed.odb flow/scripts/eco_route.tcl
+$(ECO_WORK)/eco_routed.odb: $(ECO_WORK)/eco_placed.odb flow/scripts/eco_route.tcl flow/scripts/route_pins.tcl
 	@rm -f $(ECO_WORK)/extra_pins.txt; touch $(ECO_WORK)/extra_pins.txt
 	@for try in 1 2 3; do \
 	  if INPUT_DB=$< OUTPUT_DB=$@ ECO_REPORTS=$(ECO_REPORTS) ECO_EXTRA_PINS=$(ECO_WORK)/extra_pins.txt \

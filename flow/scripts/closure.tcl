@@ -3,6 +3,7 @@
 set start_time [clock seconds]
 source [file dirname [info script]]/corners.tcl
 source [file dirname [info script]]/stage_check.tcl
+source [file dirname [info script]]/route_pins.tcl
 read_db $::env(INPUT_DB)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -47,13 +48,6 @@ proc net_pins {} {
         dict set pins [$net getName] [lsort $found]
     }
     return $pins
-}
-
-proc destroy_wire {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
 }
 
 proc reroute_changed {} {
@@ -329,16 +323,9 @@ if {[llength $changed] || $removed} {
             }
         }
     } elseif {[file exists $extra_pins]} {
-        set file [open $extra_pins]
-        foreach pin [split [read $file] \n] {
-            if {$pin eq ""} continue
-            set slash [string last / $pin]
-            set iterm [[$block findInst [string range $pin 0 [expr {$slash - 1}]]] findITerm [string range $pin [expr {$slash + 1}] end]]
-            if {[$iterm getNet] ne "NULL"} {
-                lappend rerouted [[$iterm getNet] getName]
-            }
+        foreach net [nets_of_listed_pins $block $extra_pins] {
+            lappend rerouted [$net getName]
         }
-        close $file
     }
 }
 

@@ -8,13 +8,7 @@
 
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
-
-proc destroy_wire {net} {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+source [file dirname [info script]]/route_pins.tcl
 
 set destroyed 0
 if {$::env(ROUTE_ALL)} {
@@ -24,24 +18,10 @@ if {$::env(ROUTE_ALL)} {
         incr destroyed
     }
 } elseif {[file exists $::env(ROUTE_EXTRA_PINS)]} {
-    set file [open $::env(ROUTE_EXTRA_PINS)]
-    foreach pin [split [read $file] \n] {
-        if {$pin eq ""} continue
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "no instance for pin $pin"
-        }
-        set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-        if {$iterm eq "NULL"} {
-            error "no pin $pin"
-        }
-        if {[$iterm getNet] ne "NULL"} {
-            destroy_wire [$iterm getNet]
-            incr destroyed
-        }
+    foreach net [nets_of_listed_pins $block $::env(ROUTE_EXTRA_PINS)] {
+        destroy_wire $net
+        incr destroyed
     }
-    close $file
 }
 puts "closure route: wires of $destroyed nets destroyed before the try (ROUTE_ALL $::env(ROUTE_ALL))"
 

@@ -4,29 +4,17 @@ set start_time [clock seconds]
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set reports $::env(ECO_REPORTS)
+source [file dirname [info script]]/route_pins.tcl
 
 # Nets of pins that lost their access points in an earlier try (DRT-1231)
 # The router stops on such a pin even when its net was not touched. Its wires are destroyed as well, so that
 # the router finds the pin's access again together with the new cells.
 set extra {}
 if {[file exists $::env(ECO_EXTRA_PINS)]} {
-    set pins [open $::env(ECO_EXTRA_PINS)]
-    foreach pin [split [read $pins] \n] {
-        if {$pin eq ""} continue
-        set slash [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-        if {$inst eq "NULL"} {
-            error "no instance for pin $pin"
-        }
-        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-        if {$net eq "NULL"} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
+    foreach net [nets_of_listed_pins $block $::env(ECO_EXTRA_PINS)] {
+        destroy_wire $net
         lappend extra [$net getName]
     }
-    close $pins
 }
 
 file delete $reports/eco_route_drc.rpt
