@@ -313,6 +313,52 @@ measure_branches
 global_connect
 step_done "macro branches"
 
+# Early port registers
+# Port budgets count from the mean clock arrival, and every register on a port path must sit within 5% of
+# the period (47.05 ps) of that mean. A small gated branch, an ICG and two BUFx24 above 42 registers of
+# lane0.taken_address, clocked them 48 ps before the mean at SS in release 1.0.1's first builds. A clock net
+# whose port registers lead the mean by more than port_lead_limit at SS gets a BUFx4 in front of them,
+# which delays them by about 25 ps.
+set port_lead_limit 30.0
+set port_inputs [get_ports {in0_* in1_* sched*_alloc_valid sched*_alloc_addr* sched*_write_valid sched*_write_addr*
+    sched*_retry_ready out*_ready csr_req csr_write csr_addr* csr_wdata*}]
+set port_outputs [get_ports {out*_valid out*_data* out*_poison* out*_class* out*_slot* sched*_alloc_ready
+    sched*_alloc_slot* sched*_retry_valid sched*_retry_addr* sched*_retry_slot* csr_ack csr_rdata*}]
+set port_registers [dict create]
+foreach inst [concat [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+    [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]] {
+    dict set port_registers [get_full_name $inst] 1
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set core_latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]
+set core_mean [expr {[tcl::mathop::+ {*}[lmap corners [dict values $core_latencies] {dict get $corners slow}]] \
+    / [dict size $core_latencies] * 1e12}]
+set early_pins [dict create]
+dict for {pin corners} $core_latencies {
+    if {![dict exists $port_registers [get_full_name [$pin instance]]]} continue
+    if {$core_mean - [dict get $corners slow] * 1e12 > $port_lead_limit} {
+        dict lappend early_pins [get_full_name [$pin net]] $pin
+    }
+}
+set port_buffers 0
+dict for {name pins} $early_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]] \
+        -buffer_name port_clock_$port_buffers -net_name port_clock_net_$port_buffers
+    incr port_buffers
+}
+set early_port_registers [llength [concat {*}[dict values $early_pins]]]
+estimate_parasitics -placement
+step_done "early port registers"
+
 # Scan chains by leaf
 # The chains were stitched by location at placement. Now that each flop has its leaf, they are stitched again
 # so that neighbours on a chain share a leaf buffer, and the shift path needs no hold buffer there.
@@ -377,6 +423,7 @@ puts $report "clock buffers: $buffers (root BUFx24, tree BUFx4/8/12, LVT), wires
 puts $report "before repair: $before_repair"
 puts $report "setup WNS $setup_slack ps, TNS $setup_total ps (SS, func)"
 puts $report "hold WNS $hold_fast ps at FF, $hold_slow ps at SS (func), after $hold_buffers hold buffers ($scan_hold_buffers of them on scan inputs)"
+puts $report "port registers over $port_lead_limit ps ahead of the mean at SS: $early_port_registers, behind $port_buffers BUFx4"
 puts $report ""
 puts $report "macro branches, lead $macro_lead ps at SS (branch, pins, registers, tap net, tap ps, tap um, registers ps, pins ps at SS)"
 dict for {key group} $macro_groups {
