@@ -103,7 +103,7 @@ $(FLOW_REPORTS)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/scripts/picture.py
 # Clock tree, routing and final views (own stages)
 $(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
 	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl \
-	  flow/scripts/stage_check.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	  flow/scripts/stage_check.tcl flow/scripts/talking_registers.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
 	$(call timed,5_cts,INPUT_DB=$(FLOW_BUILD)/4_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl)
@@ -125,7 +125,7 @@ $(FLOW_BUILD)/6_closure.odb: $(STAMPS)/6_closure.sha
 
 $(STAMPS)/6_final.sha: $(FLOW_BUILD)/6_closure.odb FORCE
 	$(call hash_stamp,$< flow/scripts/final.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl \
-	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl $(SDC_FILE),)
+	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl flow/scripts/talking_registers.tcl $(SDC_FILE),)
 
 $(FINAL)/tansy_ecc.odb: $(STAMPS)/6_final.sha
 	$(call timed,6_final,INPUT_DB=$(FLOW_BUILD)/6_closure.odb OUTPUT_DB=$(FLOW_BUILD)/6_final.odb FINAL_DIR=$(FINAL) \
@@ -155,6 +155,23 @@ picture: $(FINAL)/tansy_ecc.odb
 	$(OPENROAD) -python flow/scripts/picture_boxes.py $< $(FLOW_REPORTS)/layout_boxes.txt
 	klayout -zz -rd boxes=$(FLOW_REPORTS)/layout_boxes.txt -rd picture=$(FLOW_REPORTS)/layout.png -rd width=900 \
 	  -r flow/scripts/picture.py
+
+# Clock network of the final database: hold buffers by the path they serve, the macros' clock pins against
+# their registers, and a picture of the tree. Power by group reads the last sign-off run's power table.
+CLOCK_STUDY := $(FLOW_REPORTS)/clock_study
+.PHONY: clock-study clock-power
+clock-study: $(FINAL)/tansy_ecc.odb
+	@mkdir -p $(CLOCK_STUDY)
+	INPUT_DB=$< SPEF=$(FINAL)/tansy_ecc.spef OUTPUT=$(CLOCK_STUDY)/hold_classes.rst $(OPENROAD) flow/scripts/hold_classes.tcl
+	INPUT_DB=$< SPEF=$(FINAL)/tansy_ecc.spef OUTPUT=$(CLOCK_STUDY)/macro_clock_pins.rst $(OPENROAD) flow/scripts/macro_clock_pins.tcl
+	INPUT_DB=$< OUTPUT=$(CLOCK_STUDY)/clock_shapes.txt $(OPENROAD) -python flow/scripts/clock_picture_boxes.py
+	klayout -zz -rd shapes=$(CLOCK_STUDY)/clock_shapes.txt -rd picture=$(CLOCK_STUDY)/clock_tree.png -rd width=1000 \
+	  -r flow/scripts/clock_picture.py
+
+clock-power: $(FINAL)/tansy_ecc.odb
+	@mkdir -p $(CLOCK_STUDY)
+	INPUT_DB=$< POWER_INSTANCES=build/signoff/tansy_ecc/power/instances.tsv OUTPUT=$(CLOCK_STUDY)/power_groups.rst \
+	  $(OPENROAD) -python flow/scripts/power_groups.py
 
 # Floorplan targets on the placed database
 floorplan-check: $(FLOW_BUILD)/4_place.odb

@@ -63,41 +63,7 @@ proc net_driver {net} {
     return ""
 }
 
-proc talking_registers {inst clock_pin} {
-    set name [$inst getName]
-    set inputs {}
-    set outputs {}
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-        set pin_name [[$iterm getMTerm] getName]
-        set pin [sta::find_pin "$name/$pin_name"]
-        switch -glob -- "$clock_pin $pin_name" {
-            "wclk w*_in*" - "clk *_in*" {
-                if {![string match wmask* $pin_name]} {
-                    lappend inputs $pin
-                }
-            }
-            "rclk rdata_out*" - "clk rd_out*" {
-                lappend outputs $pin
-            }
-        }
-    }
-    set cells {}
-    if {[llength $inputs]} {
-        lappend cells {*}[get_fanin -to $inputs -startpoints_only -only_cells -flat]
-    }
-    if {[llength $outputs]} {
-        lappend cells {*}[get_fanout -from $outputs -endpoints_only -only_cells -flat]
-    }
-    set registers {}
-    foreach cell $cells {
-        set register [sta::sta_to_db_inst $cell]
-        set master [$register getMaster]
-        if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
-        dict set registers [$register getName] 1
-    }
-    return [dict keys $registers]
-}
+source [file dirname [info script]]/talking_registers.tcl
 
 set macro_groups [dict create]
 foreach inst [$block getInsts] {
