@@ -325,6 +325,38 @@ set early_port_registers [llength [concat {*}[dict values $early_pins]]]
 estimate_parasitics -placement
 step_done "early port registers"
 
+# Long clock nets
+# A register left on a trunk net, or a gate's leaf that reaches registers far apart, sees a slow clock pin.
+# The closure stage used to put a BUFx8 amid such pins on the routed database, where hold repair saw the new
+# net without parasitics: lane1.i1_valid's clock came 10 ps later than repair had counted, and hold ended at
+# -2.7 ps at FF in release 1.0.1's third builds. The same split is made here, before any timing repair, for
+# every clock net with register clock pins over 70 ps at SS.
+sta::worst_slack_cmd max
+set slow_pins [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    if {[$pin net] ne "NULL" && [get_property $pin slew_max] > 70.0} {
+        dict lappend slow_pins [get_full_name [$pin net]] $pin
+    }
+}
+set clock_splits 0
+dict for {name pins} $slow_pins {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
+        -location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]] \
+        -buffer_name tree_split_$clock_splits -net_name tree_split_net_$clock_splits
+    incr clock_splits
+}
+set slow_clock_pins [llength [concat {*}[dict values $slow_pins]]]
+estimate_parasitics -placement
+step_done "long clock nets"
+
 # Scan chains by leaf
 # The chains were stitched by location at placement. Now that each flop has its leaf, they are stitched again
 # so that neighbours on a chain share a leaf buffer, and the shift path needs no hold buffer there.
@@ -390,6 +422,7 @@ puts $report "before repair: $before_repair"
 puts $report "setup WNS $setup_slack ps, TNS $setup_total ps (SS, func)"
 puts $report "hold WNS $hold_fast ps at FF, $hold_slow ps at SS (func), after $hold_buffers hold buffers ($scan_hold_buffers of them on scan inputs)"
 puts $report "port registers over $port_lead_limit ps ahead of the mean at SS: $early_port_registers, behind $port_buffers BUFx4"
+puts $report "register clock pins over 70 ps at SS: $slow_clock_pins, behind $clock_splits BUFx8"
 puts $report ""
 puts $report "macro branches, lead $macro_lead ps at SS (branch, pins, registers, tap net, tap ps, tap um, registers ps, pins ps at SS)"
 dict for {key group} $macro_groups {
