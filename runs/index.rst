@@ -162,3 +162,63 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,646
+   * - `13_repeatability <13_repeatability.rst>`_ a, b
+     - ``0558c05``
+     - tree stage in two clones, route stage from one tree database
+     - 40,063
+     - -8.0 (route stage, after repair)
+     - -16.7
+     - +2.0 at FF (route stage)
+     - 0
+     - 0
+     - 6,928 (placement)
+   * - `14_port_spread <14_port_spread.rst>`_ a
+     - ``4aeb5fc``
+     - both levels, whole sign-off: SIGNOFF FAIL, port-register spread
+     - 40,063
+     - +20.4 (sign-off)
+     - 0
+     - +7.3 at FF (sign-off)
+     - 0
+     - 0
+     - 7,612
+   * - `14_port_spread <14_port_spread.rst>`_ b
+     - ``4aeb5fc``
+     - both levels, whole sign-off: SIGNOFF FAIL, port-register spread
+     - 40,063
+     - +16.7 (sign-off)
+     - 0
+     - +7.1 at FF (sign-off)
+     - 0
+     - 0
+     - 7,613
+   * - `15_closure_hold <15_closure_hold.rst>`_ a
+     - ``cf5746d``
+     - closure stage, stopped by its own check: hold at FF
+     - 40,063
+     - +23.0 (closure, extracted)
+     - 0
+     - -2.7 at FF (closure, extracted)
+     - 0
+     - 0
+     - not measured
+   * - `15_closure_hold <15_closure_hold.rst>`_ b
+     - ``cf5746d``
+     - closure stage, stopped by its own check: hold at FF
+     - 40,063
+     - +20.3 (closure, extracted)
+     - 0
+     - -1.7 at FF (closure, extracted)
+     - 0
+     - 0
+     - not measured
+   * - `16_clock_study <16_clock_study.rst>`_
+     - ``cf5746d``, tree-stage tries on run 14a's placement
+     - tree stage only
+     - 40,063
+     - -8.2 to +7.1 (tree stage)
+     - not run
+     - +5.7 at FF (tree stage)
+     - not run
+     - not run
+     - not measured
