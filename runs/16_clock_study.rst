@@ -136,8 +136,27 @@ try b0).
      - 101.3 / 66.2
      - 37.4
      - -8.2
+   * - s1
+     - p1 and the long clock nets split in the tree stage (candidate
+       ``f1c5bbc``)
+     - 4,242
+     - 97.6 / 65.7
+     - 37.4
+     - -8.2
+   * - a4
+     - s1 and a1's row buffers, lead 35 ps at SS
+     - 5,477
+     - 107.8 / 73.0
+     - 41.3
+     - -8.2
+   * - a3
+     - a4 with a lead of 55 ps at SS
+     - 4,610
+     - 97.7 / 68.6
+     - 54.8
+     - +1.9
 
-By class, b0 against a1 and a2:
+By class:
 
 .. list-table::
    :header-rows: 1
@@ -146,22 +165,32 @@ By class, b0 against a1 and a2:
      - b0
      - a1
      - a2
+     - a4
+     - a3
    * - port registers
      - 3,087
      - 3,517
      - 2,938
+     - 3,576
+     - 3,552
    * - across two gated branches
      - 632
      - 906
      - 1,260
+     - 935
+     - 689
    * - into macro pins
      - 293
      - 824
      - 770
+     - 809
+     - 225
    * - scan inputs
      - 146
      - 157
      - 159
+     - 157
+     - 144
 
 Try a1 is what release 1.1 needs, since no clock cell may be added after the
 tree stage. It hung the row gates on taps 60 to 130 ps deeper in the
@@ -174,12 +203,19 @@ buffers off the port registers, and put 350 more between the I1 registers
 and the D2 registers that they feed, so early input registers move the
 hold buffers one stage on. It also put port registers of small gated branches up to
 56 ps ahead of the mean. Try c3 gave the same database as p1; the option changes
-nothing in this tree.
+nothing in this tree. Tries a4 and a3 repeat a1 on the candidate's tree: a
+lead of 55 ps at SS brought the buffers into macro pins back to 225 and the
+spread to 97.7 ps, but it moved the register mean, and the port registers
+ended 54.8 ps off it, over the limit. The port registers' buffers move by
+about 500 between tries (3,087 to 3,576) with where the tree puts them
+against the reference register, which no try has controlled yet.
 
 Next
 ====
 
-- Choose each macro branch's tap against its lead at SS and at FF together.
+- Choose each macro branch's tap against its lead at SS and at FF together,
+  with the lead near 55 ps at SS (try a3), and hold the port registers to
+  the mean as the tree stage now does for early ones, on the late side too.
 - Cut the insertion delay (412 ps at SS, 240 at FF), since the derates'
   pessimism on every port path grows with it, and take the tree builder's
   latency balancing (46 delay buffers, BUFx24) out of the path where the
