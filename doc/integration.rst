@@ -196,7 +196,7 @@ Clock latency
 
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip must take the block's insertion delay into account when
-it balances its clock tree. Run 12c (release 1.0) measured the following with extracted
+it balances its clock tree. Run 17a (release 1.0.1) measured the following with extracted
 parasitics. The times count from the clock edge at the input of the
 ``BUFx2_ASAP7_75t_R`` that the constraints put on each clock pin, so they
 include that driver. Port registers are those that a functional port reaches
@@ -213,24 +213,24 @@ through logic, or that reach one.
      - furthest from the mean
    * - ``clk_core``
      - SS
-     - 385.8
-     - 341.6 to 405.7
-     - 44.1 ps (4.7% of the period)
+     - 400.0
+     - 371.9 to 422.2
+     - 28.1 ps (3.0% of the period)
    * - ``clk_core``
      - FF
-     - 227.1
-     - 200.8 to 241.4
-     - 26.3 ps (2.8%)
+     - 234.4
+     - 218.3 to 250.4
+     - 16.0 ps (1.7%)
    * - ``clk_csr``
      - SS
-     - 192.8
-     - 182.7 to 196.4
-     - 10.1 ps (0.3%)
+     - 192.6
+     - 182.4 to 196.7
+     - 10.2 ps (0.3%)
    * - ``clk_csr``
      - FF
-     - 109.5
-     - 104.1 to 111.8
-     - 5.4 ps (0.1%)
+     - 109.6
+     - 104.2 to 112.7
+     - 5.5 ps (0.1%)
 
 The Liberty models include the block's clock tree in their arcs, counted
 from the block's clock pin, so a chip timed with propagated clocks needs no
@@ -270,7 +270,7 @@ To shift, hold ``test_mode`` and ``scan_en`` high and run both clock pins at
 the ``clk_core`` flops through a lockup latch (``scan_lockup_0``), so both
 clocks may be driven from one tester clock.
 
-In run 12c, as in run 10, the eight chains held 9,136 scan flops, 1,142 in each chain (chain
+In run 17a, as in runs 10 and 12c, the eight chains held 9,136 scan flops, 1,142 in each chain (chain
 0 has 86 ``clk_csr`` flops, then the lockup latch, then 1,056 ``clk_core``
 flops). The chains are stitched again after the clock tree, so their order
 follows the clock leaves, not the placement alone, and the chain list of a
@@ -294,8 +294,8 @@ The block's static IR drop is analysed with ideal sources at those feed
 points. The chip grid's own drop up to the feed points adds to the block's,
 so the chip's budget for this block must leave room for both. The limit for
 the two together is 3% of 0.63 V (18.9 mV) on each rail. The block's own
-static drop in run 12c (release 1.0) is 1.53% on VDD and 1.38% on VSS (9.64 mV and 8.67 mV) at 125.2 mW on the
-testbench's sustained workload, which leaves about 9.2 mV for the chip grid up to the feed points.
+static drop in run 17a (release 1.0.1) is 1.51% on VDD and 1.39% on VSS (9.54 mV and 8.78 mV) at 125.0 mW on the
+testbench's sustained workload, which leaves about 9.4 mV for the chip grid up to the feed points.
 The macros' power rests on a placeholder Liberty view with 2 mW and 1 mW
 added to each macro, so these figures are estimates.
 

@@ -222,3 +222,23 @@ standard-cell area after placement, taps, ties and buffers included.
      - not run
      - not run
      - not measured
+   * - `17_release_1_0_1 <17_release_1_0_1.rst>`_ a
+     - ``f1c5bbc``, release 1.0.1
+     - both levels, whole sign-off and ``--release``: SIGNOFF PASS
+     - 40,063
+     - +23.5 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 0
+     - 0
+     - 7,612
+   * - `17_release_1_0_1 <17_release_1_0_1.rst>`_ b
+     - ``f1c5bbc``, release 1.0.1
+     - both levels, whole sign-off: SIGNOFF PASS (change order against 17a's record)
+     - 40,063
+     - +23.5 (sign-off)
+     - 0
+     - +6.2 at FF (sign-off)
+     - 0
+     - 0
+     - 7,612
