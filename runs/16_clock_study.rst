@@ -4,8 +4,9 @@
 
 This run measures the clock network of run 14a's final database (commit
 ``4aeb5fc``, the release 1.0.1 flow less the tree stage's two later buffer
-rules) with the scripts of ``make clock-study`` and ``make clock-power``, and
-tries the first changes to the tree stage. It
+rules), and then release 1.0.1's (run 17a), with the scripts of ``make
+clock-study`` and ``make clock-power``, and tries the first changes to the
+tree stage. It
 changes no released file. Tree-stage figures are estimated from placement;
 final figures use the extracted parasitics of the final database.
 
@@ -22,12 +23,14 @@ clock; a port's side counts at the reference register of its delays.
    * - class
      - run 10, final
      - run 14a, final
-     - 1.0.1 tree stage (14a's placement)
+     - release 1.0.1, final (run 17a)
+     - tree stage, try p1 below
      - median skew, 14a final (ps)
      - median hold slack, 14a final (ps)
    * - port registers
      - 3,590
      - 3,087
+     - 3,202
      - 3,188
      - -2.4
      - 26.7
@@ -35,21 +38,25 @@ clock; a port's side counts at the reference register of its delays.
      - 158
      - 149
      - 146
+     - 146
      - +0.1
      - 27.7
    * - across two gated branches
      - 580
      - 709
+     - 751
      - 674
      - +10.2
      - 24.3
    * - into macro pins
      - 1,130
      - 1,096
+     - 913
      - 243
      - -81.5
      - 95.1
    * - under one gate, out of macro pins, other
+     - 0
      - 0
      - 0
      - 0
@@ -58,13 +65,17 @@ clock; a port's side counts at the reference register of its delays.
    * - total
      - 5,458
      - 5,041
+     - 5,012
      - 4,251
      -
      -
 
 The tree stage's buffers are counted with placement parasitics, the finals'
 with extracted ones. Run 14a's final netlist holds 5,041 hold buffers; its tree stage
-inserted 4,158 and its closure stage 809.
+inserted 4,158 and its closure stage 809. Release 1.0.1 (run 17a) holds
+5,012, and its register files' clock pins lead their registers by up to
+155.2 ps more than the planned 35 ps at SS and 76.5 ps more at FF
+(``lane0.completion_buffer.bank[1].col[3]``, ``wclk``).
 
 Two thirds serve port registers, at a median skew near zero. The south
 inputs take 2,425 of them, about 4.7 buffers a bit. The hold check of an
@@ -271,5 +282,6 @@ sinks; the row gates' nets are red.
 Not done
 ========
 
-No attempt here was routed, and release 1.1 is not built. The hold classes
-of release 1.0.1's own final database wait for runs 17a and 17b.
+No attempt here was routed, and release 1.1 is not built. Release 1.0.1's
+power table (run 17a) gives the same groups within 0.02 mW: clock network
+4.52, registers 6.47, combinational 7.98, macros 64.05 mW.
