@@ -27,6 +27,10 @@ beside each. 17a ran with ``SIGNOFF_FLAGS=--record``, and then ``signoff run
      - ``SIGNOFF PASS tansy_ecc: 29 passed``
      - ``SIGNOFF PASS tansy_ecc_eco: 30 passed``
      -
+   * - 17b, ``--release`` with 17a's record
+     - ``SIGNOFF PASS tansy_ecc: 29 passed``
+     - ``SIGNOFF PASS tansy_ecc_eco: 30 passed``
+     -
 
 Stage by stage
 ==============

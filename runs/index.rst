@@ -234,7 +234,7 @@ standard-cell area after placement, taps, ties and buffers included.
      - 7,612
    * - `17_release_1_0_1 <17_release_1_0_1.rst>`_ b
      - ``f1c5bbc``, release 1.0.1
-     - both levels, whole sign-off: SIGNOFF PASS (change order against 17a's record)
+     - both levels, whole sign-off and ``--release`` (against 17a's record): SIGNOFF PASS
      - 40,063
      - +23.5 (sign-off)
      - 0
