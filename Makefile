@@ -103,7 +103,7 @@ $(FLOW_REPORTS)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/scripts/picture.py
 # Clock tree, routing and final views (own stages)
 $(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
 	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl \
-	  flow/scripts/stage_check.tcl flow/scripts/talking_registers.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	  flow/scripts/stage_check.tcl flow/scripts/talking_registers.tcl flow/scripts/hold_repair.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
 	$(call timed,5_cts,INPUT_DB=$(FLOW_BUILD)/4_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl)

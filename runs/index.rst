@@ -242,3 +242,13 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,612
+   * - `18_hold_cells <18_hold_cells.rst>`_ h3
+     - ``f1c5bbc``, release 1.0.1
+     - tree stage alone (placement estimate)
+     - 40,063
+     - +2.2
+     - 0
+     - +5.7 at FF (tree stage)
+     - not run
+     - not run
+     - not measured

@@ -373,7 +373,8 @@ repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 step_done "setup repair"
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30
+source [file dirname [info script]]/hold_repair.tcl
+repair_hold 15 0 20 -max_buffer_percent 30
 set_case_analysis 0 [get_ports scan_en]
 step_done "hold repair"
 
