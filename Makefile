@@ -110,7 +110,8 @@ $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
 	$(call timed,5_cts_clock,INPUT_DB=$@ CLOCK_REPORT=$(FLOW_REPORTS)/5_cts_clock.txt $(OPENROAD) flow/scripts/clock_report.tcl)
 
 $(STAMPS)/6_route.sha: $(FLOW_BUILD)/5_cts.odb FORCE
-	$(call hash_stamp,$< flow/scripts/route.tcl flow/scripts/corners.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/route.tcl flow/scripts/corners.tcl flow/scripts/hold_repair.tcl \
+	  flow/scripts/clock_cells.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 	$(call timed,6_route,INPUT_DB=$(FLOW_BUILD)/5_cts.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/route.tcl)
@@ -118,7 +119,8 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/6_route.sha
 # Repair against extracted parasitics, then an incremental route of what changed
 $(STAMPS)/6_closure.sha: $(FLOW_BUILD)/6_route.odb FORCE
 	$(call hash_stamp,$< flow/scripts/closure.tcl flow/scripts/closure_route.tcl flow/scripts/corners.tcl \
-	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl flow/scripts/route_pins.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	  flow/scripts/stage_check.tcl flow/scripts/cut_resistance.tcl flow/scripts/route_pins.tcl flow/scripts/hold_repair.tcl \
+	  flow/scripts/clock_cells.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/6_closure.odb: $(STAMPS)/6_closure.sha
 	$(call timed,6_closure,INPUT_DB=$(FLOW_BUILD)/6_route.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/closure.tcl)

@@ -55,7 +55,7 @@ $(ECO_WORK)/edits.txt: $(ECO_BUILD)/synth/tansy_ecc.v $(ECO_START) flow/scripts/
 # Edits, sweep, placement of the new cells, electrical repair of their nets, closure round and incremental
 # global route
 $(ECO_WORK)/eco_placed.odb: $(ECO_WORK)/edits.txt $(ECO_START) flow/scripts/eco_edit.tcl flow/scripts/corners.tcl \
-	  flow/scripts/stage_check.tcl $(SDC_FILE)
+	  flow/scripts/stage_check.tcl flow/scripts/clock_cells.tcl flow/scripts/hold_repair.tcl $(SDC_FILE)
 	$(call eco_timed,eco_edit,INPUT_DB=$(ECO_START) START_SPEF=$(ECO_START_SPEF) EDITS=$< OUTPUT_DB=$@ \
 	  ECO_REPORTS=$(ECO_REPORTS) $(OPENROAD) flow/scripts/eco_edit.tcl)
 	@head -4 $(ECO_REPORTS)/eco_edit.txt

@@ -1,5 +1,6 @@
 # The stage stop on bad inputs: tclsh tests/stage_check.tcl
 source [file join [file dirname [info script]] .. flow scripts stage_check.tcl]
+source [file join [file dirname [info script]] .. flow scripts clock_cells.tcl]
 set cases [file join [file dirname [info script]] cases]
 set work build/checks/stage_check
 file mkdir $work
@@ -46,6 +47,21 @@ expect "output set aside" pass {
     if {[file exists $output] || ![file exists $work/stage_violations.odb]} {
         error "the output was not renamed"
     }
+}
+
+# The clock network after a stage against the tree stage's
+set tree {{clkbuf_0_clk_core BUFx24_ASAP7_75t_L} {lane0.d3_gate.icg ICGx1_ASAP7_75t_L}}
+expect "a clock buffer resized" stop {
+    compare_clock_cells $tree {{clkbuf_0_clk_core BUFx16f_ASAP7_75t_L} {lane0.d3_gate.icg ICGx1_ASAP7_75t_L}} test
+}
+expect "a buffer added on a clock net" stop {
+    compare_clock_cells $tree [lsort [concat $tree {{row_clock_0 BUFx16f_ASAP7_75t_L}}]] test
+}
+expect "no clock network found" stop {
+    compare_clock_cells {} {} test
+}
+expect "the clock network unchanged" pass {
+    compare_clock_cells $tree $tree test
 }
 
 # A clean stage passes

@@ -16,7 +16,7 @@ lines = {
 cells = {
     "buffer": 0x202020,
     "gate": 0x20b040,
-    "row_buffer": 0xff00ff,
+    "branch_buffer": 0xff00ff,
     "split_buffer": 0xffa000,
 }
 colours = {**boxes, **lines, **cells}

@@ -55,9 +55,9 @@ for net in clock_nets:
     inst = driver.getInst()
     if inst.getMaster().isSequential():
         kind = "gate"
-    elif inst.getName().startswith("row_clock_"):
-        kind = "row_buffer"
-    elif inst.getName().startswith("clock_split_"):
+    elif inst.getName().startswith(("clkbuf_macro_", "clkbuf_tap_", "clkbuf_gate_")):
+        kind = "branch_buffer"
+    elif inst.getName().startswith(("tree_split_", "port_clock_")):
         kind = "split_buffer"
     else:
         kind = "buffer"

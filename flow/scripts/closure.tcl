@@ -106,57 +106,11 @@ step_done "extraction"
 
 # Incremental routing starts before any edit, so that every net the edits make gets its guides.
 global_route -start_incremental
-
-# Row clock nets
-# Each row gate drives the clock pins of its five register files, about 134 fF with the wire, which is over
-# the gate's 92 fF limit and gives 420 ps of slew at SS, and repair leaves clock nets alone. A BUFx16f beside
-# the gate takes the five pins.
 set dbu [$block getDbUnitsPerMicron]
-set row_buffers 0
-foreach inst [$block getInsts] {
-    if {![regexp {completion_buffer\.bank\\?\[[01]\\?\]\.(write|read)_gate\.icg$} [$inst getName]]} continue
-    set net [[$inst findITerm GCLK] getNet]
-    lassign [$inst getLocation] x y
-    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [get_nets [$net getName]] \
-        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-        -buffer_name row_clock_$row_buffers -net_name row_clock_net_$row_buffers
-    incr row_buffers
-}
-if {$row_buffers != 8} {
-    error "found $row_buffers row clock gates, expected 8"
-}
-step_done "row clock nets"
 
-# Long clock nets
-# A clock gate that the placement stage moved to its west enable pin clocks some of its registers far from
-# there, and their clock pins saw 69 ps of slew at TT in run 10, over the 60 ps limit. Every clock net with
-# register clock pins over 70 ps at SS gets a BUFx8 amid those pins, driving them. The macros' clock pins
-# are left out: their row clock buffers above drive them, and a BUFx8 amid a row's five register files took
-# them onto a new net without parasitics, so that hold repair saw their clock 184 ps early at FF and left
-# -32.2 ps (run 12).
-set clock_splits 0
-set slow_pins [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
-    if {[$pin net] ne "NULL" && [get_property $pin slew_max] > 70.0} {
-        dict lappend slow_pins [get_full_name [$pin net]] $pin
-    }
-}
-dict for {name pins} $slow_pins {
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_L -load_pins $pins \
-        -location [list [expr {$sum_x / [llength $pins] / double($dbu)}] [expr {$sum_y / [llength $pins] / double($dbu)}]] \
-        -buffer_name clock_split_$clock_splits -net_name clock_split_net_$clock_splits
-    incr clock_splits
-}
-set slow_clock_pins [llength [concat {*}[dict values $slow_pins]]]
-step_done "long clock nets"
+# The clock network stays as the tree stage built it.
+source [file dirname [info script]]/clock_cells.tcl
+set tree_cells [clock_cells $block]
 
 # Repair
 # With the same parasitics, sign-off read the register paths of run 04 within 1 ps of the flow and every port
@@ -198,13 +152,15 @@ dict for {name pins} $split_nets {
         -buffer_name wire_split_$split -net_name wire_split_net_$split
     incr split
 }
+source [file dirname [info script]]/hold_repair.tcl
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin 20
 set_case_analysis 0 [get_ports scan_en]
 if {[sta::worst_slack -corner slow -max] < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 step_done "repair"
+set clock_cell_count [check_clock_cells $block $tree_cells closure]
 
 # New and resized cells
 set changed {}
@@ -348,7 +304,7 @@ set report [open $reports/6_closure.txt w]
 puts $report "before: $before"
 puts $report "after: $after"
 puts $report "margins: hold $hold_margin ps, setup $setup_margin ps"
-puts $report "row clock buffers: $row_buffers; clock pins over 70 ps at SS: $slow_clock_pins, behind $clock_splits new buffers"
+puts $report "clock network cells: $clock_cell_count, as the tree stage built them"
 puts $report "long wires split: $split"
 puts $report "cells changed or added [llength $changed] ($hold_buffers hold buffers), removed $removed"
 puts $report "nets rerouted [llength [lsort -unique $rerouted]], detailed route markers $markers"

@@ -74,18 +74,22 @@ foreach inst [$block getInsts] {
         if {$driver ne "" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
             set key [[$driver getInst] getName]
             dict set macro_groups $key gate [$driver getInst]
+            dict set macro_groups $key kind macro
         } else {
             set key "[$inst getName]/$pin_name"
             dict set macro_groups $key gate ""
+            dict set macro_groups $key kind macro
         }
         set pins {}
         if {[dict exists $macro_groups $key pins]} {
             set pins [dict get $macro_groups $key pins]
         }
         dict set macro_groups $key pins [lappend pins [list $inst $pin_name]]
-        foreach register [talking_registers $inst $pin_name] {
+        set registers [talking_registers $inst $pin_name]
+        foreach register $registers {
             dict set macro_groups $key registers $register 1
         }
+        dict set macro_groups $key pin_registers "[$inst getName]/$pin_name" $registers
     }
 }
 dict for {key group} $macro_groups {
@@ -104,6 +108,87 @@ dict for {key group} $macro_groups {
 }
 step_done "macro branches off"
 
+# Port-enabled gates
+# The retire stage's skid and output gates take their enable from out*_ready, and each clocks 270 registers.
+# The tree builder hung such a gate above a subtree of its own, with about 155 ps from the gate's clock pin
+# to its registers at SS, so the gate's clock came about 150 ps before the register mean, and the port path
+# into its enable had that much less of the cycle. Clones of the gate, one per 34 registers, or copies of it
+# at the leaves, put the enable on 8 or 9 gates across the lane and lost more on the enable than they gained
+# on the clock (run 19). Here each such gate stays one gate, becomes an ICGx4, and drives a BUFx8 amid each
+# cluster of at most gate_cluster_size of its registers (split in halves across the longer side). The branch
+# is then hung on the register tree like the macros', at the depth that puts its registers at the clock mean.
+# Its registers spread across the lane, so the gate's clock moved little (247 ps against 243 ps at SS in run
+# 19); what the branch gains is balance: the gated registers sit at the mean, and the spread at the clk_core
+# registers fell from 94 to 62 ps at SS at this stage.
+set gate_cluster_size 34
+proc split_cluster {members} {
+    global gate_cluster_size
+    if {[llength $members] <= $gate_cluster_size} {
+        return [list $members]
+    }
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $index [lsort -index 4 $members]]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]]] [split_cluster [lrange $sorted $half end]]]
+}
+set port_gates [dict create]
+foreach cell [get_fanout -from [get_ports {out0_ready out1_ready}] -endpoints_only -only_cells -flat] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        dict set port_gates [$inst getName] $inst
+    }
+}
+if {[dict size $port_gates] != 6} {
+    error "found [dict size $port_gates] gates in the fanout of out*_ready, expected 6"
+}
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
+set cluster_master [$db findMaster BUFx8_ASAP7_75t_L]
+set gate_index 0
+foreach name [lsort [dict keys $port_gates]] {
+    set gate [dict get $port_gates $name]
+    set clock_net [[$gate findITerm GCLK] getNet]
+    set members {}
+    foreach iterm [$clock_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {![[[$iterm getInst] getMaster] isSequential] || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            error "gate $name drives [[$iterm getInst] getName], which is not a register"
+        }
+        lassign [$iterm getAvgXY] found x y
+        lappend members [list [$iterm getInst] $x $y [[$iterm getMTerm] getName] [[$iterm getInst] getName]]
+    }
+    [$gate findITerm CLK] disconnect
+    $gate swapMaster $gate_master
+    set count 0
+    set leaves {}
+    foreach cluster [split_cluster $members] {
+        set x [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 1}]] / [llength $cluster]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap member $cluster {lindex $member 2}]] / [llength $cluster]}]
+        set leaf [odb::dbInst_create $block $cluster_master clkbuf_gate_${gate_index}_$count]
+        set net [odb::dbNet_create $block clknet_gate_${gate_index}_$count]
+        $net setSigType CLOCK
+        [$leaf findITerm Y] connect $net
+        [$leaf findITerm A] connect $clock_net
+        foreach member $cluster {
+            set iterm [[lindex $member 0] findITerm [lindex $member 3]]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        $leaf setLocation [expr {round($x - [$cluster_master getWidth] / 2)}] [expr {round($y)}]
+        $leaf setPlacementStatus PLACED
+        lappend leaves $leaf
+        incr count
+    }
+    dict set macro_groups $name [dict create kind registers gate $gate pins $leaves \
+        registers [dict create {*}[concat {*}[lmap member $members {list [lindex $member 4] 1}]]] \
+        pin_names [lmap member $members {string cat [lindex $member 4] / [lindex $member 3]}]]
+    incr gate_index
+}
+step_done "port-enabled gates"
+
+
 # Tree
 # clk_core and clk_csr each get a tree from their own port. Leaves are LVT buffers with sink clusters of about
 # 20 flops, and the subtrees under the clock gates are balanced against the free registers by the tree builder.
@@ -116,6 +201,13 @@ clock_tree_synthesis \
     -repair_clock_nets \
     -apply_ndr none
 step_done "clock_tree_synthesis"
+
+# The tree builder leaves its buffers where it put them, over other cells, and the final legalization moved
+# some of them far enough to make the registers behind lane 0's d3 gate 18 ps later at SS than when the
+# branches below were planned (run 19). The tree is legalized here, so that the branches are planned against
+# the arrivals that the stage ends with.
+detailed_placement
+step_done "tree legalized"
 
 # Constraints, propagated clocks
 # Port budgets now count from the mean arrival of each clock at its registers.
@@ -135,32 +227,33 @@ proc arrival {pin_name} {
     return $times
 }
 
+# Mean over the pins that the clock reaches; a register of a branch not yet hung has no arrival.
 proc mean_arrival {pin_names} {
     set sums {slow 0.0 fast 0.0}
+    set counts {slow 0 fast 0}
     foreach pin_name $pin_names {
         dict for {corner time} [arrival $pin_name] {
-            dict set sums $corner [expr {[dict get $sums $corner] + $time / [llength $pin_names]}]
+            dict set sums $corner [expr {[dict get $sums $corner] + $time}]
+            dict incr counts $corner
         }
     }
-    return $sums
+    return [dict map {corner sum} $sums {expr {$sum / max(1, [dict get $counts $corner])}}]
 }
 
 # Taps for the macro branches
-# Every net of the register tree that no clock gate sits above, with its arrival at the driver.
+# Every net of the register tree that no clock gate sits above, with its arrival at the driver at SS and FF.
+# The port's own net is left out: a tap buffer there sits at the die edge, behind the port's driving cell.
 sta::worst_slack_cmd max
 set taps {}
 set queue [list [list [[$block findBTerm clk_core] getNet] clk_core]]
 while {[llength $queue]} {
     set queue [lassign $queue entry]
     lassign $entry net driver_name
-    if {$driver_name eq "clk_core"} {
-        set box [[$block findBTerm clk_core] getBBox]
-    } else {
+    if {$driver_name ne "clk_core"} {
         set box [[$block findInst [file dirname $driver_name]] getBBox]
+        lappend taps [list $net [arrival $driver_name] [expr {([$box xMin] + [$box xMax]) / 2}] \
+            [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
-    set latency [arrival $driver_name]
-    lappend taps [list $net [expr {[dict exists $latency slow] ? [dict get $latency slow] : 0.0}] \
-        [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} continue
         set next [[[$iterm getInst] findITerm Y] getNet]
@@ -170,17 +263,86 @@ while {[llength $queue]} {
     }
 }
 
+# Targets
+# Each macro clock pin is planned against the mean clock arrival of its own registers, and each port-enabled
+# gate's registers against the mean of all clk_core registers, at SS and FF.
+proc set_targets {} {
+    global macro_groups
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set latencies [dict values [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk_core]]
+    set core_mean [dict create]
+    foreach corner {slow fast} {
+        dict set core_mean $corner [expr {[tcl::mathop::+ {*}[lmap corners $latencies {dict get $corners $corner}]] \
+            / [llength $latencies] * 1e12}]
+    }
+    dict for {key group} $macro_groups {
+        if {[dict get $group kind] eq "registers"} {
+            dict set macro_groups $key targets [dict create mean $core_mean]
+            continue
+        }
+        dict for {pin_name registers} [dict get $group pin_registers] {
+            dict set macro_groups $key targets $pin_name [mean_arrival [lmap register $registers {string cat $register /CLK}]]
+        }
+    }
+}
+set_targets
+
 # Macro branch placement
-# Each row gate moves into the channel beside the clock pin nearest the middle of its five macros' pins, and
-# becomes an ICGx4, which drives the pins directly. An ungated macro gets a BUFx8 beside its pin instead.
+# Each branch sits in the channel beside the clock pin nearest the middle of its macros' pins. A row gate
+# there becomes an ICGx2 driving a BUFx4 at each of its five register files' clock pins. One BUFx16f for the
+# row, as in release 1.0, put the 50 um of wire with all five 25 fF pins behind one driver, and the far
+# pins came 30 ps after the near ones at SS (run 19). An ungated macro gets a BUFx8 beside its pin instead.
+# Each branch hangs on the register tree through a BUFx4 of its own beside the tap's driver, so that the
+# branch's long wire loads no net of the registers' tree.
+set macro_lead {slow 58.0 fast 45.0}
+set pin_buffer_master [$db findMaster BUFx4_ASAP7_75t_L]
 set buffer_master [$db findMaster BUFx8_ASAP7_75t_L]
+set tap_master [$db findMaster BUFx4_ASAP7_75t_L]
+
+proc clock_buffer {master name x y} {
+    global block
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block [string map {clkbuf clknet} $name]]
+    $net setSigType CLOCK
+    [$inst findITerm Y] connect $net
+    place_at $inst $x $y
+    return $inst
+}
+
+proc place_at {inst x y} {
+    $inst setLocation [expr {round($x - [[$inst getMaster] getWidth] / 2)}] [expr {round($y)}]
+    $inst setPlacementStatus PLACED
+}
+
+# The channel side of a macro pin, a micron out from the macro's edge
+proc beside_pin {iterm} {
+    global dbu
+    lassign [$iterm getAvgXY] found x y
+    set box [[$iterm getInst] getBBox]
+    set x [expr {abs($x - [$box xMax]) < abs($x - [$box xMin]) ? $x + $dbu : $x - $dbu}]
+    return [list $x $y]
+}
+
 set index 0
 dict for {key group} $macro_groups {
+    if {[dict get $group kind] eq "registers"} {
+        set gate [dict get $group gate]
+        lassign [$gate getLocation] x y
+        set x [expr {$x + [[$gate getMaster] getWidth] / 2}]
+        set tap_buffer [clock_buffer $tap_master clkbuf_tap_$index $x $y]
+        [$gate findITerm CLK] connect [[$tap_buffer findITerm Y] getNet]
+        dict set macro_groups $key head $gate
+        dict set macro_groups $key tap_buffer $tap_buffer
+        dict set macro_groups $key place [list $x $y]
+        dict set macro_groups $key lead {slow 0.0 fast 0.0}
+        incr index
+        continue
+    }
     set pins [dict get $group pins]
     set places {}
     foreach entry $pins {
-        lassign [[[lindex $entry 0] findITerm [lindex $entry 1]] getAvgXY] found pin_x pin_y
-        lappend places [list $pin_x $pin_y]
+        lappend places [beside_pin [[lindex $entry 0] findITerm [lindex $entry 1]]]
     }
     set middle_x [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 0}]] / double([llength $places])}]
     set middle_y [expr {[tcl::mathop::+ {*}[lmap place $places {lindex $place 1}]] / double([llength $places])}]
@@ -188,94 +350,170 @@ dict for {key group} $macro_groups {
         [expr {abs([lindex $place 0] - $middle_x) + abs([lindex $place 1] - $middle_y)}]}]] 0] x y
     set gate [dict get $group gate]
     if {$gate ne ""} {
-        replace_cell [$gate getName] ICGx4_ASAP7_75t_L
+        replace_cell [$gate getName] ICGx2_ASAP7_75t_L
+        place_at $gate $x $y
+        set gate_net [[$gate findITerm GCLK] getNet]
+        set count 0
+        foreach entry $pins place $places {
+            set iterm [[lindex $entry 0] findITerm [lindex $entry 1]]
+            set driver [clock_buffer $pin_buffer_master clkbuf_macro_${index}_$count {*}$place]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect [[$driver findITerm Y] getNet]
+            [$driver findITerm A] connect $gate_net
+            incr count
+        }
         set head $gate
         set input [$gate findITerm CLK]
     } else {
-        set head [odb::dbInst_create $block $buffer_master clkbuf_macro_$index]
-        set clock_net [odb::dbNet_create $block clknet_macro_$index]
-        $clock_net setSigType CLOCK
-        [$head findITerm Y] connect $clock_net
+        set driver [clock_buffer $buffer_master clkbuf_macro_$index $x $y]
         foreach entry $pins {
-            [[lindex $entry 0] findITerm [lindex $entry 1]] connect $clock_net
+            set iterm [[lindex $entry 0] findITerm [lindex $entry 1]]
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+            $iterm connect [[$driver findITerm Y] getNet]
         }
-        set input [$head findITerm A]
-        incr index
+        set head $driver
+        set input [$driver findITerm A]
     }
-    $head setLocation [expr {round($x - [[$head getMaster] getWidth] / 2)}] [expr {round($y)}]
-    $head setPlacementStatus PLACED
+    set tap_buffer [clock_buffer $tap_master clkbuf_tap_$index $x $y]
+    $input connect [[$tap_buffer findITerm Y] getNet]
     dict set macro_groups $key head $head
-    dict set macro_groups $key input $input
+    dict set macro_groups $key tap_buffer $tap_buffer
     dict set macro_groups $key place [list $x $y]
-    set register_pins [lmap register [dict keys [dict get $group registers]] {string cat $register /CLK}]
-    dict set macro_groups $key target [mean_arrival $register_pins]
-    dict set macro_groups $key pin_names [lmap entry $pins {string cat [[lindex $entry 0] getName] / [lindex $entry 1]}]
+    dict set macro_groups $key pin_names [dict keys [dict get $group targets]]
+    dict set macro_groups $key lead $macro_lead
+    incr index
 }
 
-# Macro branch depth
-# The macro pins lead their registers by macro_lead at SS. The 50 ps input hold of the macros is then met
-# by the register's own clock-to-output instead of a string of hold buffers, and the read data leaves earlier
-# for R6. The first pass guesses the delay from the tap to the pins, the second uses the delay it measured.
-set macro_lead 35.0
-set ps_per_um 0.4
+# Branch depth
+# Each macro clock pin leads its registers by macro_lead: 58 ps at SS, and 45 ps at FF, where run 19
+# measured the leads of these branches at 0.7 to 0.8 of their SS leads. The 50 ps input hold of the macros is
+# then met by the registers' own clock-to-output instead of a string of hold buffers, and the read data
+# leaves earlier for R6. A port-enabled gate's registers have no lead. A branch's arrival is modelled as the
+# tap's arrival, a delay through the tap buffer, the gate and the pin or cluster drivers, the wire from the tap
+# to the branch, and each macro pin's own offset from the branch's mean. The tap is the one whose worst pin,
+# at either corner, is nearest its plan (for a gate's registers, their mean), with 3 ps per 100 um of wire
+# added, since a long wire from the tap, whose delay is the same at both corners, moves the FF lead away from
+# the SS one. The first pass guesses the delays, the later ones use what the pass before measured, and each
+# branch keeps its best pass.
+set ps_per_um {slow 0.4 fast 0.25}
 
-proc choose_tap {group delay} {
-    global taps macro_lead ps_per_um dbu
+proc predicted_error {group tap} {
+    global ps_per_um dbu
     lassign [dict get $group place] x y
-    set want [expr {[dict get $group target slow] - $macro_lead - $delay}]
-    set best ""
-    foreach tap $taps {
-        lassign $tap net latency tap_x tap_y
-        set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
-        set cost [expr {abs($latency + $ps_per_um * $distance - $want)}]
-        if {$best eq "" || $cost < [lindex $best 1]} {
-            set best [list $net $cost $latency $distance]
+    lassign $tap net latency tap_x tap_y
+    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu)}]
+    set worst 0.0
+    foreach corner {slow fast} {
+        set branch [expr {[dict get $latency $corner] + [dict get $group delay $corner] \
+            + [dict get $ps_per_um $corner] * $distance}]
+        dict for {pin_name target} [dict get $group targets] {
+            set offset [expr {[dict exists $group offsets $pin_name] ? [dict get $group offsets $pin_name $corner] : 0.0}]
+            set worst [expr {max($worst, abs($branch + $offset - [dict get $target $corner] + [dict get $group lead $corner]))}]
         }
     }
-    return $best
+    return [list $worst $distance]
+}
+
+proc choose_tap {group} {
+    global taps
+    set best ""
+    foreach tap $taps {
+        lassign [predicted_error $group $tap] cost distance
+        set cost [expr {$cost + 0.03 * $distance}]
+        if {$best eq "" || $cost < [lindex $best 0]} {
+            set best [list $cost $tap $distance]
+        }
+    }
+    return [list {*}[lindex $best 1] [lindex $best 2]]
 }
 
 proc hang {key tap} {
     global macro_groups
-    set input [dict get $macro_groups $key input]
+    set input [[dict get $macro_groups $key tap_buffer] findITerm A]
     if {[$input getNet] ne "NULL"} {
         $input disconnect
     }
     $input connect [lindex $tap 0]
+    place_at [dict get $macro_groups $key tap_buffer] [lindex $tap 2] [lindex $tap 3]
     dict set macro_groups $key tap $tap
 }
 
 proc measure_branches {} {
-    global macro_groups
+    global macro_groups ps_per_um
     estimate_parasitics -placement
     sta::worst_slack_cmd max
     dict for {key group} $macro_groups {
-        set arrival [mean_arrival [dict get $group pin_names]]
-        dict set macro_groups $key arrival $arrival
-        dict set macro_groups $key delay [expr {[dict get $arrival slow] - [lindex [dict get $group tap] 2] \
-            - $::ps_per_um * [lindex [dict get $group tap] 3]}]
+        lassign [dict get $group tap] net latency tap_x tap_y distance
+        set worst 0.0
+        foreach corner {slow fast} {
+            set arrivals [dict create]
+            foreach pin_name [dict get $group pin_names] {
+                dict set arrivals $pin_name [dict get [arrival $pin_name] $corner]
+            }
+            set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+            dict set group delay $corner [expr {$mean - [dict get $latency $corner] - [dict get $ps_per_um $corner] * $distance}]
+            set lead_plan [dict get $group lead $corner]
+            if {[dict get $group kind] eq "registers"} {
+                dict set group arrivals mean $corner $mean
+                set worst [expr {max($worst, abs([dict get $group targets mean $corner] - $mean - $lead_plan))}]
+                continue
+            }
+            dict for {pin_name time} $arrivals {
+                dict set group offsets $pin_name $corner [expr {$time - $mean}]
+                dict set group arrivals $pin_name $corner $time
+                set lead [expr {[dict get $group targets $pin_name $corner] - $time}]
+                set worst [expr {max($worst, abs($lead - $lead_plan))}]
+            }
+        }
+        dict set group error $worst
+        dict set macro_groups $key $group
     }
 }
 
-proc branch_error {group} {
-    return [expr {abs([dict get $group arrival slow] - [dict get $group target slow] + $::macro_lead)}]
+# Each pass hangs every branch on its best tap by the delays that the last measure gave; each branch keeps
+# the tap of its best pass.
+proc tune_branches {passes} {
+    global macro_groups
+    measure_branches
+    set best $macro_groups
+    for {set pass 0} {$pass < $passes} {incr pass} {
+        dict for {key group} $macro_groups {
+            hang $key [choose_tap $group]
+        }
+        measure_branches
+        dict for {key group} $macro_groups {
+            if {[dict get $group error] < [dict get $best $key error]} {
+                dict set best $key $group
+            }
+        }
+    }
+    dict for {key group} $best {
+        if {[dict get $group tap] ne [dict get $macro_groups $key tap]} {
+            hang $key [dict get $group tap]
+        }
+    }
+    measure_branches
 }
 
 dict for {key group} $macro_groups {
-    hang $key [choose_tap $group [expr {[dict get $group gate] ne "" ? 55.0 : 25.0}]]
-}
-measure_branches
-set first_pass $macro_groups
-dict for {key group} $macro_groups {
-    hang $key [choose_tap $group [dict get $group delay]]
-}
-measure_branches
-dict for {key group} $macro_groups {
-    if {[branch_error [dict get $first_pass $key]] < [branch_error $group]} {
-        hang $key [dict get $first_pass $key tap]
+    if {[dict get $group kind] eq "registers"} {
+        set guess {slow 80.0 fast 45.0}
+    } elseif {[dict get $group gate] ne ""} {
+        set guess {slow 90.0 fast 50.0}
+    } else {
+        set guess {slow 45.0 fast 25.0}
     }
+    dict set macro_groups $key delay $guess
+    hang $key [choose_tap [dict get $macro_groups $key]]
 }
-measure_branches
+# The macros' targets count registers of the port-enabled gates, which have their clock only from here on.
+tune_branches 1
+set_targets
+tune_branches 2
 global_connect
 step_done "macro branches"
 
@@ -357,6 +595,14 @@ set slow_clock_pins [llength [concat {*}[dict values $slow_pins]]]
 estimate_parasitics -placement
 step_done "long clock nets"
 
+# Branches again
+# The early port registers' buffers and the splits moved registers that the branches are planned against,
+# so the targets are taken again and the branches tuned once more.
+set_targets
+tune_branches 2
+global_connect
+step_done "branches again"
+
 # Scan chains by leaf
 # The chains were stitched by location at placement. Now that each flop has its leaf, they are stitched again
 # so that neighbours on a chain share a leaf buffer, and the shift path needs no hold buffer there.
@@ -389,6 +635,9 @@ step_done "detailed placement"
 write_db $::env(OUTPUT_DB)
 
 # Report
+# The branches as the stage leaves them, after repair and legalization
+set tuned_errors [dict map {key group} $macro_groups {dict get $group error}]
+measure_branches
 estimate_parasitics -placement
 set buffers 0
 set hold_buffers 0
@@ -425,16 +674,16 @@ puts $report "hold WNS $hold_fast ps at FF, $hold_slow ps at SS (func), after $h
 puts $report "port registers over $port_lead_limit ps ahead of the mean at SS: $early_port_registers, behind $port_buffers BUFx4"
 puts $report "register clock pins over 70 ps at SS: $slow_clock_pins, behind $clock_splits BUFx8"
 puts $report ""
-puts $report "macro branches, lead $macro_lead ps at SS (branch, pins, registers, tap net, tap ps, tap um, registers ps, pins ps at SS)"
+puts $report "macro branches, lead [dict get $macro_lead slow] ps at SS and [dict get $macro_lead fast] ps at FF (branch, pins,\
+    registers, tap net, tap ps SS/FF, tap um, worst pin's distance from plan when tuned and as the stage ends, ps)"
 dict for {key group} $macro_groups {
-    lassign [dict get $group tap] net cost latency distance
-    puts $report [format {%-50s %2d %4d  %-36s %6.1f %5.1f  %6.1f %6.1f} [string map {\\ ""} $key] \
-        [llength [dict get $group pins]] [dict size [dict get $group registers]] [$net getName] $latency $distance \
-        [dict get $group target slow] [dict get $group arrival slow]]
+    lassign [dict get $group tap] net latency tap_x tap_y distance
+    puts $report [format {%-50s %2d %4d  %-36s %6.1f/%5.1f %5.1f  %5.1f %5.1f} [string map {\\ ""} $key] \
+        [llength [dict get $group pins]] [dict size [dict get $group registers]] [$net getName] \
+        [dict get $latency slow] [dict get $latency fast] $distance [dict get $tuned_errors $key] [dict get $group error]]
 }
 puts $report ""
-# The row gates' clock nets are left over their limits for the closure stage's row clock buffers, and timing
-# for the route stage's repair with routed wires.
+# Timing is left to the route stage's repair with routed wires.
 set left [stage_violations $reports/5_cts_electrical.txt [list "setup at SS" $setup_slack "hold at FF" $hold_fast \
     "hold at SS" $hold_slow]]
 puts $report "left to the route and closure stages: [expr {[llength $left] ? [join $left {; }] : {none}}]"

@@ -87,6 +87,11 @@ step_done "start"
 remove_fillers
 global_route -start_incremental
 
+# The clock network stays as the tree stage built it.
+source [file dirname [info script]]/clock_cells.tcl
+source [file dirname [info script]]/hold_repair.tcl
+set tree_cells [clock_cells $block]
+
 proc is_output {iterm} {
     return [expr {[$iterm getIoType] eq "OUTPUT"}]
 }
@@ -404,7 +409,7 @@ step_done "electrical repair"
 set repairs {}
 set worst_hold [expr {min([sta::worst_slack -corner fast -min], [sta::worst_slack -corner slow -min])}]
 if {$worst_hold < 0 && $worst_hold < $start_hold} {
-    repair_timing -hold -hold_margin 2
+    repair_hold 2 0 20
     lappend repairs hold
 }
 if {[sta::worst_slack -corner slow -max] < 0 && [sta::worst_slack -corner slow -max] < $start_setup} {
@@ -447,7 +452,9 @@ foreach inst [$block getInsts] {
         incr new_cells
     }
 }
+set clock_cell_count [check_clock_cells $block $tree_cells "the change order"]
 set report [open $reports/eco_edit.txt w]
+puts $report "clock network cells: $clock_cell_count, as the tree stage built them"
 puts $report "start: $at_start"
 puts $report "after the edits: $after_edits"
 puts $report "electrical repair of the change order's nets: $electrical_repair"

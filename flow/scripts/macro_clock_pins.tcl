@@ -26,11 +26,12 @@ if {[dict size $macros] != [dict size $expected]} {
 # Planned lead
 # Taken from the tree stage, so that a new plan there is measured against here too.
 set file [open [file dirname [info script]]/cts.tcl]
-set found [regexp -line {^set macro_lead ([0-9.]+)$} [read $file] match macro_lead]
+set found [regexp -line {^set macro_lead \{slow ([0-9.]+) fast ([0-9.]+)\}$} [read $file] match lead_slow lead_fast]
 close $file
 if {!$found} {
-    error "no 'set macro_lead' line in cts.tcl"
+    error "no 'set macro_lead {slow N fast N}' line in cts.tcl"
 }
+set macro_lead [dict create slow $lead_slow fast $lead_fast]
 
 # Constraints, extracted parasitics
 set ::clock_tree_built 1
@@ -77,7 +78,7 @@ dict for {master entry} $expected {
                 set register_mean [expr {[tcl::mathop::+ {*}[lmap register $registers {
                     dict get [arrival $register/CLK] $corner}]] / [llength $registers]}]
                 set lead [expr {$register_mean - $pin_time}]
-                set difference [expr {$lead - $macro_lead}]
+                set difference [expr {$lead - [dict get $macro_lead $corner]}]
                 lappend row [format %.1f $pin_time] [format %.1f $register_mean] [format %+.1f $lead] [format %+.1f $difference]
                 if {abs($difference) > abs([lindex [dict get $worst $corner] 0])} {
                     dict set worst $corner [list $difference [lindex $row 0]]
@@ -90,7 +91,7 @@ dict for {master entry} $expected {
 
 set report [open $::env(OUTPUT) w]
 puts $report ".. list-table:: Macro clock pins of [file tail $::env(INPUT_DB)] against their registers (ps,\
-    lead = registers' mean minus pin, planned $macro_lead)"
+    lead = registers' mean minus pin, planned $lead_slow at SS and $lead_fast at FF)"
 puts $report "   :header-rows: 1"
 puts $report ""
 set header {pin registers "SS pin" "SS registers" "SS lead" "SS against plan" "FF pin" "FF registers" "FF lead"
@@ -102,7 +103,7 @@ foreach row [linsert $rows 0 $header] {
     }
 }
 puts $report ""
-set summary "Worst difference from the planned lead of $macro_lead ps over [llength $rows] clock pins:"
+set summary "Worst difference from the planned lead ($lead_slow ps at SS, $lead_fast ps at FF) over [llength $rows] clock pins:"
 foreach {corner label} {slow SS fast FF} {
     lassign [dict get $worst $corner] difference pin_name
     append summary [format " %+.1f ps at %s (%s)" $difference $label $pin_name]

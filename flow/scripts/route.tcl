@@ -42,14 +42,19 @@ step_done "global route"
 
 # Repair with routed wires
 # Setup is repaired to 20 ps above the limit, which leaves room for the change order's retire logic, and hold
-# buffers may not take that margin back. Hold runs with scan_en free as in the clock tree stage.
+# buffers may not take that margin back. Hold runs with scan_en free as in the clock tree stage, in the two
+# passes of hold_repair.tcl.
+source [file dirname [info script]]/hold_repair.tcl
 set setup_margin 20
+source [file dirname [info script]]/clock_cells.tcl
+set tree_cells [clock_cells $block]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10 -setup_margin $setup_margin
+repair_hold 10 $setup_margin 20
 set_case_analysis 0 [get_ports scan_en]
+set clock_cell_count [check_clock_cells $block $tree_cells "the route stage's repair"]
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_route_congestion_repair.rpt
@@ -102,6 +107,7 @@ puts $report "after global route: $at_global_route"
 puts $report "after repair: $after_repair"
 puts $report "west inputs after repair: $west_inputs"
 puts $report "detailed route markers: $markers"
+puts $report "clock network cells: $clock_cell_count, as the tree stage built them"
 # Timing that misses here is left to the closure stage, which repairs against extracted parasitics.
 set left {}
 foreach {name slack} [list "setup at SS" [worst max slow] "hold at FF" [worst min fast] "hold at SS" [worst min slow]] {
