@@ -252,3 +252,13 @@ standard-cell area after placement, taps, ties and buffers included.
      - not run
      - not run
      - not measured
+   * - `19_clock_tree <19_clock_tree.rst>`_ t11
+     - ``f1c5bbc``, release 1.0.1
+     - tree stage alone (placement estimate)
+     - 40,063
+     - +5.7
+     - 0
+     - +14.6 at FF (tree stage)
+     - not run
+     - not run
+     - not measured
