@@ -262,3 +262,13 @@ standard-cell area after placement, taps, ties and buffers included.
      - not run
      - not run
      - not measured
+   * - `20_release_1_1 <20_release_1_1.rst>`_ a
+     - ``6668997``, release 1.1
+     - both levels, whole sign-off: SIGNOFF PASS (record written)
+     - 40,063
+     - +11.6 (sign-off)
+     - 0
+     - +8.3 at FF (sign-off)
+     - 0
+     - 0
+     - 7,412
