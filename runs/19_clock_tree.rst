@@ -12,7 +12,10 @@ Every try has the two-pass hold repair of run 18 (try h3 there).
 The out*_ready column is the worst setup slack at SS from ``out0_ready`` or
 ``out1_ready``, read with ``report_checks`` on the try's database and the
 constraints read again, so that the port budget counts from the register
-that the constraints choose there.
+that the constraints choose there. They were read before the parasitics
+were estimated, as in the flow's own stages, and so chose that register by
+arrivals without wires; run 20 found this order 19 ps kinder to these paths
+than sign-off.
 
 Tries
 =====

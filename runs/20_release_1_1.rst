@@ -98,10 +98,15 @@ first, the port budget counts from ``lane0.retry_table.history_address_1[8]``
 at 409.3 ps (the reference register near the mean, with the 5% late
 derate), the enable arrives 154 ps after the port, and the gate's clock pin
 is at 230.8 ps, about 150 ps before the register mean. The flow's own
-closure stage read +30.6 ps on the same path: it counts the port budget
-from 390.2 ps, without the derate on that reference clock, a gap of 19 ps
-that release 1.0.1's port paths did not show because they were not its
-worst. The worst hold path at FF is +8.3 ps.
+closure stage read +30.6 ps on the same path, and so left it alone. It
+counts the port budget from ``lane0.retry_table.entry[10].slot[0]`` at
+390.2 ps: the stage reads the constraints before the extracted parasitics,
+and the constraints choose the register at the clock mean by the arrivals
+they see when they are read. On 20a's final database and SPEF, the path
+reads +30.6 ps with the constraints read before the SPEF, and sign-off's
++11.6 ps (reference at 409.2 ps) with the SPEF read first, so the 19 ps gap
+comes from the choice of the reference register.
+The worst hold path at FF is +8.3 ps.
 
 Clock network
 =============
