@@ -272,3 +272,14 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,412
+   * - `21_closure_reference <21_closure_reference.rst>`_
+     - ``6668997``, release 1.1, closure stage changed
+     - closure and final stages on 20a's routed database, sign-off's slack
+       check only
+     - 40,063
+     - +24.4 (sign-off)
+     - 0
+     - +8.3 at FF (sign-off)
+     - 0
+     - 0
+     - not measured

@@ -95,6 +95,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 # Routed timing
 set spef [file rootname $::env(OUTPUT_DB)].spef
 extract $::env(INPUT_DB) $spef
+# The constraints choose the register at the clock mean that port budgets count from by the arrivals they
+# see, so they are read again with the extracted parasitics in.
+read_sdc $::env(SDC_FILE)
 set before [summary $reports/6_closure_electrical_before.txt]
 report_checks -path_delay min -scenes fast -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/6_closure_hold_before.txt
 set pins_before [net_pins]
