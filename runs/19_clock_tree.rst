@@ -1,6 +1,6 @@
-=========================================
+=============================================
 19: the clock network built in the tree stage
-=========================================
+=============================================
 
 Each try is the tree stage alone on the placed database of main (48,710
 cells, 6,928.3 um2, the same figures as runs 17 and 18), at 4 threads, with

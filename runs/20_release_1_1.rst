@@ -1,6 +1,6 @@
-=============================================
+============================================
 20: two clean builds of 6668997, release 1.1
-=============================================
+============================================
 
 Runs 20a and 20b are ``make signoff NUM_CORES=8`` in two fresh clones of
 commit ``6668997`` with empty build folders, side by side, the locked folder

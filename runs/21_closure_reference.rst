@@ -1,6 +1,6 @@
-==============================================================
+===============================================================
 21: the closure stage reads its constraints with the parasitics
-==============================================================
+===============================================================
 
 Run 20 found the closure stage reading the ``out*_ready`` paths 19 ps
 kinder than sign-off, because it read the constraints before the extracted
