@@ -610,6 +610,11 @@ source [file dirname [info script]]/scan.tcl
 estimate_parasitics -placement
 step_done "scan chains"
 
+# The constraints choose the register at the clock mean that port budgets count from by the arrivals they
+# see. They were read above before the tree's wires had parasitics, so they are read again before repair
+# (run 21).
+source $::env(SDC_FILE)
+
 set before_repair "setup WNS [worst max slow] ps at SS, hold WNS [worst min fast] ps at FF"
 
 # Timing repair

@@ -58,6 +58,9 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 read_spef -corner slow $::env(START_SPEF)
 read_spef -corner fast $::env(START_SPEF)
+# The constraints choose the register at the clock mean that port budgets count from by the arrivals they
+# see, so they are read again with the extracted parasitics in (run 21).
+read_sdc $::env(SDC_FILE)
 set at_start [timing_summary]
 set start_setup [sta::worst_slack -corner slow -max]
 set start_hold [expr {min([sta::worst_slack -corner fast -min], [sta::worst_slack -corner slow -min])}]
@@ -400,6 +403,8 @@ if {$repair_buffers || $repair_resized} {
 }
 read_spef -corner slow $::env(START_SPEF)
 read_spef -corner fast $::env(START_SPEF)
+# The change's registers move the clock mean, so the constraints are read again here too.
+read_sdc $::env(SDC_FILE)
 set electrical_repair "[llength $electrical_nets] nets estimated, [llength $estimated_violations] violations\
     ([join $estimated_violations {; }]), $repair_resized cells resized, $repair_buffers buffers added"
 step_done "electrical repair"

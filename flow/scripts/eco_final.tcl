@@ -41,6 +41,9 @@ extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_pattern
 write_spef $final/tansy_ecc_eco.spef
 read_spef -corner slow $final/tansy_ecc_eco.spef
 read_spef -corner fast $final/tansy_ecc_eco.spef
+# Read again with the extracted parasitics in, so that port budgets count from the register that sign-off
+# chooses (run 21).
+read_sdc $::env(SDC_FILE)
 
 # Routed timing
 set setup_slack [worst max slow]

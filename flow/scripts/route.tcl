@@ -37,6 +37,9 @@ set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING
 pin_access
 global_route -congestion_report_file $reports/6_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# The constraints choose the register at the clock mean that port budgets count from by the arrivals they
+# see, so they are read again with the routed wires' parasitics in (run 21).
+read_sdc $::env(SDC_FILE)
 set at_global_route "setup WNS [worst max slow] ps, TNS [format %.1f [sta::total_negative_slack -corner slow -max]] ps at SS, hold WNS [worst min fast] ps at FF"
 step_done "global route"
 
