@@ -103,7 +103,8 @@ $(FLOW_REPORTS)/4_place.png: $(FLOW_BUILD)/4_place.odb flow/scripts/picture.py
 # Clock tree, routing and final views (own stages)
 $(STAMPS)/5_cts.sha: $(FLOW_BUILD)/4_place.odb FORCE
 	$(call hash_stamp,$< flow/scripts/cts.tcl flow/scripts/scan.tcl flow/scripts/clock_report.tcl flow/scripts/corners.tcl \
-	  flow/scripts/stage_check.tcl flow/scripts/talking_registers.tcl flow/scripts/hold_repair.tcl $(SDC_FILE),$(BACKEND_SETTINGS))
+	  flow/scripts/stage_check.tcl flow/scripts/talking_registers.tcl flow/scripts/hold_repair.tcl flow/clock_correlation.tcl \
+	  $(SDC_FILE),$(BACKEND_SETTINGS))
 
 $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/5_cts.sha
 	$(call timed,5_cts,INPUT_DB=$(FLOW_BUILD)/4_place.odb OUTPUT_DB=$@ $(OPENROAD) flow/scripts/cts.tcl)
@@ -169,6 +170,17 @@ clock-study: $(FINAL)/tansy_ecc.odb
 	INPUT_DB=$< OUTPUT=$(CLOCK_STUDY)/clock_shapes.txt $(OPENROAD) -python flow/scripts/clock_picture_boxes.py
 	klayout -zz -rd shapes=$(CLOCK_STUDY)/clock_shapes.txt -rd picture=$(CLOCK_STUDY)/clock_tree.png -rd width=1000 \
 	  -r flow/scripts/clock_picture.py
+
+# The tree stage's routed correlation (flow/clock_correlation.tcl) from this build's final database. It is
+# committed, so a build never rewrites it; run this by hand after a sign-off build and commit the result.
+# CORRELATION_SOURCE names the build in the file; CORRELATION_MERGE=flow/clock_correlation.tcl keeps the taps
+# measured before beside this build's.
+.PHONY: clock-correlation
+clock-correlation: $(FINAL)/tansy_ecc.odb
+	@test -n "$(CORRELATION_SOURCE)" || { echo "name the build in CORRELATION_SOURCE=..."; exit 1; }
+	INPUT_DB=$< SPEF=$(FINAL)/tansy_ecc.spef OUTPUT=$(FLOW_BUILD)/clock_correlation.tcl SOURCE="$(CORRELATION_SOURCE)" \
+	  MERGE="$(CORRELATION_MERGE)" $(OPENROAD) flow/scripts/clock_correlation.tcl
+	cp $(FLOW_BUILD)/clock_correlation.tcl flow/clock_correlation.tcl
 
 clock-power: $(FINAL)/tansy_ecc.odb
 	@mkdir -p $(CLOCK_STUDY)
