@@ -283,3 +283,24 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - not measured
+   * - `22_stage_constraints_and_clock_correlation <22_stage_constraints_and_clock_correlation.rst>`_ a
+     - ``a5cef7e``, every stage reads its constraints with its parasitics
+     - final stage, then sign-off's slack check only
+     - 40,063
+     - +32.1 (sign-off)
+     - 0
+     - +7.9 at FF (sign-off)
+     - 0
+     - not run
+     - 7,410
+   * - `22_stage_constraints_and_clock_correlation <22_stage_constraints_and_clock_correlation.rst>`_ c
+     - ``a5cef7e`` with the routed correlation of run 20a
+     - both levels, whole sign-off in a worktree (not a fresh clone):
+       SIGNOFF PASS
+     - 40,063
+     - +25.6 (sign-off; change order +21.3)
+     - 0
+     - +8.7 at FF (sign-off)
+     - 0
+     - 0
+     - 7,407
