@@ -304,3 +304,14 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,407
+   * - `23_release_1_1_1 <23_release_1_1_1.rst>`_ a, b
+     - ``50ecd89``, release 1.1.1
+     - both levels, whole sign-off in two fresh clones: SIGNOFF PASS in both
+       (record written in 23a)
+     - 40,063
+     - +25.6 (sign-off; change order +21.3)
+     - 0
+     - +8.7 at FF (sign-off)
+     - 0
+     - 0
+     - 7,407
