@@ -91,7 +91,8 @@ $(FLOW_BUILD)/3_pdn.odb: $(STAMPS)/3_pdn.sha
 	  { echo "signoff/power_sources.toml is stale: copy $(FLOW_REPORTS)/power_sources.toml"; rm $@; exit 1; }
 
 $(STAMPS)/4_place.sha: $(FLOW_BUILD)/3_pdn.odb FORCE
-	$(call hash_stamp,$< flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/libraries.tcl $(SDC_FILE),$(PLACE_SETTINGS))
+	$(call hash_stamp,$< flow/scripts/place.tcl flow/scripts/spares.tcl flow/scripts/scan.tcl flow/scripts/libraries.tcl \
+	  $(SDC_FILE),$(PLACE_SETTINGS))
 	@echo $(NUM_CORES) > $(FLOW_BUILD)/num_cores
 
 $(FLOW_BUILD)/4_place.odb: $(STAMPS)/4_place.sha
@@ -187,6 +188,12 @@ clock-power: $(FINAL)/tansy_ecc.odb
 	INPUT_DB=$< POWER_INSTANCES=build/signoff/tansy_ecc/power/instances.tsv OUTPUT=$(CLOCK_STUDY)/power_groups.rst \
 	  $(OPENROAD) -python flow/scripts/power_groups.py
 
+# Spare groups with their free cells, nearest first to SPARE_NEAR (instance names), on SPARE_DB
+SPARE_DB ?= $(FINAL)/tansy_ecc.odb
+.PHONY: spare-list
+spare-list:
+	@$(OPENROAD) -python flow/scripts/spare_list.py $(SPARE_DB) $(SPARE_NEAR) 2>&1 | grep -v -E '^(OpenROAD [0-9]|Features|This program|Components of|\[INFO ORD-0030\])'
+
 # Floorplan targets on the placed database
 floorplan-check: $(FLOW_BUILD)/4_place.odb
 	FLOORPLAN_DB=$(FLOW_BUILD)/2_floorplan.odb PLACED_DB=$< $(OPENROAD) flow/check_floorplan.tcl
@@ -244,10 +251,12 @@ check-scan: $(FINAL)/tansy_ecc.odb
 
 check-targets: $(FINAL)/tansy_ecc.odb
 	tests/targets.sh $(FLOW_BUILD) $<
+	tests/spares.sh $< $(FLOW_BUILD)/reports/scan_chains.tsv
 
 # The same targets on the placed database, chains included, for CI
 check-placed: $(FLOW_BUILD)/4_place.odb
 	tests/targets.sh $(FLOW_BUILD) $<
+	tests/spares.sh $< $(FLOW_BUILD)/reports/scan_chains.tsv
 
 # The same checks on the change order: its patched RTL, and its database, which keeps the frozen chains
 .PHONY: check-eco-reset check-eco-scan check-eco-targets
@@ -260,6 +269,7 @@ check-eco-scan: $(ECO_FINAL)/tansy_ecc_eco.odb
 
 check-eco-targets: $(ECO_FINAL)/tansy_ecc_eco.odb
 	tests/targets.sh $(FLOW_BUILD) $<
+	tests/spares.sh $< $(FLOW_BUILD)/reports/scan_chains.tsv
 
 # The stop that ends the closure, final and change-order stages on a violation, on bad reports
 check-stage:
@@ -270,4 +280,5 @@ check-selftest: check-stage
 	tests/reset_x.sh --self-test
 	tests/scan_shift.sh --self-test $(FLOW_BUILD)/6_final.v
 	tests/targets.sh --self-test
+	tests/spares.sh --self-test
 	$(MAKE) --no-print-directory views-selftest

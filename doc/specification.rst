@@ -1050,6 +1050,110 @@ each cycle, so each register file is clocked in about half of the cycles.
 The macros' ``wen_in`` and ``ren_in`` keep the same enables, and the gates
 follow the same rules as the others (open in reset and in shift).
 
+Spare cells
+===========
+
+From release 1.2 the base layers carry spare cells, so that a later change
+can be made in metal alone. They are placed in groups after global placement
+and before detailed placement, and each group contains the cells below. A
+group's cells are named ``spare_NNN_CELL``, with the groups numbered from the
+southwest corner row by row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - cell
+     - master (RVT)
+     - connections
+   * - ``flop``
+     - ``SDFHx1``
+     - ``D`` tied low, ``SI`` and ``SE`` on a scan chain, ``CLK`` on the
+       ungated trunk of its domain's clock
+   * - ``inv_0``, ``inv_1``
+     - ``INVx2``
+     - inputs tied low
+   * - ``nand2_0``, ``nand2_1``
+     - ``NAND2x1``
+     - inputs tied low
+   * - ``nor2_0``, ``nor2_1``
+     - ``NOR2x1``
+     - inputs tied low
+   * - ``and2``, ``or2``
+     - ``AND2x2``, ``OR2x2``
+     - inputs tied low
+   * - ``aoi21``, ``oai21``, ``xor2``
+     - ``AOI21x1``, ``OAI21x1``, ``XOR2x1``
+     - inputs tied low
+   * - ``buffer``, ``hold``
+     - ``BUFx4``, ``HB4xp67``
+     - inputs tied low, for drive and for hold repair
+   * - ``tie_low``, ``tie_high``
+     - ``TIELOx1``, ``TIEHIx1``
+     - the group's own ties; the high one is free for a change that needs a one
+
+A group is 16 cells and 1.71 um\ :sup:`2`, laid out in four rows of at most
+2.0 um, so that it fits the 3.9 um row segments in the channels between the
+macros and the 6 um between lane 0's address macro and the west pins. Every cell but the flop is ``dont_touch`` from the start, and so is
+the tie net. The flop is left free until the tree is built, because the tree
+builder stops on a ``dont_touch`` sink, and is ``dont_touch`` from then on.
+
+Grid
+----
+
+Every logic cell must have a group within 15 um. A square grid of pitch p
+leaves no point more than p/sqrt(2) from a grid point, which gives 21.2 um,
+and we take p = 21 um. Each grid point moves to the nearest place on a row
+segment that holds the group, so that the group stays at least 2 um inside
+the core edge and the pin rows with their port registers and port buffers
+stay clear. The rows are already cut around
+the macros' 2 um halos and back from the keep-out, so no group lands in
+either. A grid point more than half a pitch from such a place (amid the
+macros) is dropped. The register port's region, the box of the registers on
+``clk_csr``, gets its own column of groups a pitch apart, whose flops are on
+``clk_csr``. Finally, while any logic cell or pin is more than 14 um from every group, one
+more group is placed at the legal place nearest the worst of them. The pins
+count because the port buffers are placed later. The micron kept in hand, and
+the 1.5 um kept on the pin band, cover the moves of detailed placement, after
+which the spares are fixed in place (``FIRM``) for every later stage.
+
+In run 24 (the first build of release 1.2) the placement stage gave the
+figures below, which the spare check of the placed database (``make
+check-placed``) reads back.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - item
+     - run 24
+   * - groups (grid, added for cover)
+     - 78 (52, 26)
+   * - groups with a ``clk_csr`` flop
+     - 2
+   * - spare cells and area
+     - 1,248 cells, 133.1 um\ :sup:`2`
+   * - share of the standard-cell area at placement
+     - 1.96%
+   * - furthest logic cell from a group
+     - 14.25 um
+
+Finding spares
+--------------
+
+A change finds its spares by query on the database it starts from.
+``make spare-list SPARE_DB=... SPARE_NEAR="..."`` prints every group with
+its place, the net on its flop's clock and its free cells, nearest first to
+the named instances. A cell counts as free while its output drives nothing
+(for the flop, nothing but the next flop's ``SI``). The change then names
+the cells it takes in its own mapping table.
+
+Spare flops are stitched into the chains like any other flop, so a flop
+taken by a change stays scanned. Taking one is a matter of rewiring its
+``D`` from the tie cell and its ``QN`` to the new loads. The flop has no
+clock gate, so a register with a load enable must hold its value through its
+``D`` logic.
+
 Verification
 ============
 

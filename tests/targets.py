@@ -104,7 +104,9 @@ def gated(inst):
     return clock_gate(inst, "CLK") is not None
 
 
-flops = [inst for inst in block.getInsts() if re.match(r"(DFF|SDF)", inst.getMaster().getName())]
+# Spare flops sit on the ungated trunks by design and are left out.
+flops = [inst for inst in block.getInsts()
+         if re.match(r"(DFF|SDF)", inst.getMaster().getName()) and not inst.getName().startswith("spare_")]
 behind_gate = sum(gated(inst) for inst in flops)
 if flops:
     # What runs without a gate is the control that changes every cycle (valid and state bits, pointers,

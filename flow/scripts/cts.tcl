@@ -690,6 +690,16 @@ check_placement -verbose
 global_connect
 step_done "detailed placement"
 
+# Spare flops
+# The tree builder stops on a dont_touch sink, so the spare flops are held only from here on.
+set spare_flops 0
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr spare_flops
+    }
+}
+
 write_db $::env(OUTPUT_DB)
 
 # Report
@@ -731,6 +741,7 @@ puts $report "setup WNS $setup_slack ps, TNS $setup_total ps (SS, func)"
 puts $report "hold WNS $hold_fast ps at FF, $hold_slow ps at SS (func), after $hold_buffers hold buffers ($scan_hold_buffers of them on scan inputs)"
 puts $report "port registers over $port_lead_limit ps ahead of the mean at SS: $early_port_registers, behind $port_buffers BUFx4"
 puts $report "register clock pins over 70 ps at SS: $slow_clock_pins, behind $clock_splits BUFx8"
+puts $report "spare flops on the ungated trunks, held dont_touch from here on: $spare_flops"
 puts $report ""
 puts $report "macro branches, lead [dict get $macro_lead slow] ps at SS and [dict get $macro_lead fast] ps at FF (branch, pins,\
     registers, tap net, tap ps SS/FF, tap um, worst pin's distance from plan when tuned and as the stage ends, ps,\

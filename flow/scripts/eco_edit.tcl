@@ -208,8 +208,8 @@ close $edits
 global_connect
 
 # Dead logic
-# Only cells with signal outputs are swept, and macros never. Starting from the nets that lost a load keeps
-# the search local.
+# Only cells with signal outputs are swept, and macros and spare cells (dont_touch) never. Starting from the
+# nets that lost a load keeps the search local.
 proc load_count {net} {
     set count [llength [$net getBTerms]]
     foreach iterm [$net getITerms] {
@@ -232,7 +232,7 @@ while {[llength $pending] > 0} {
             set driver [$iterm getInst]
         }
     }
-    if {$driver eq "NULL" || [[$driver getMaster] isBlock]} {
+    if {$driver eq "NULL" || [[$driver getMaster] isBlock] || [$driver isDoNotTouch]} {
         if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
             odb::dbNet_destroy $net
         }

@@ -81,6 +81,10 @@ step_done "west input registers"
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_L/H
 
+# Spare cells
+source [file dirname [info script]]/spares.tcl
+step_done "spare cells"
+
 # Scan flops
 # ASAP7 has no scan flop with the plain flop's pins, so each DFFHQN/DFFLQN is rebuilt as the SDFH/SDFL of the
 # same drive and threshold under its own name, with its nets and place. Flops with an asynchronous reset
@@ -160,6 +164,13 @@ step_done "repair_design"
 detailed_placement
 check_placement -verbose
 step_done "detailed placement"
+
+# Spares stay where they are from here on.
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
 
 # Supplies and constrained endpoints
 set unconnected {}
