@@ -208,6 +208,7 @@ clean-flow:
 # Change order sources, bench and ECO stage
 include eco/eco.mk
 include eco/stage.mk
+include eco/metal/stage.mk
 
 # Hand-off views
 include flow/views.mk

@@ -18,9 +18,19 @@ ECO_GDS := $(ECO_FINAL)/tansy_ecc_eco.gds
 ECO_NETLIST := $(ECO_FINAL)/tansy_ecc_eco.v
 $(ECO_NETLIST): $(ECO_DB)
 
+# The metal-only change order's stage writes these with its database.
+METAL_FINAL ?= $(CURDIR)/build/metal_eco/final
+METAL_DB := $(METAL_FINAL)/tansy_ecc_metal_eco.odb
+METAL_GDS := $(METAL_FINAL)/tansy_ecc_metal_eco.gds
+METAL_NETLIST := $(METAL_FINAL)/tansy_ecc_metal_eco.v
+$(METAL_NETLIST): $(METAL_DB)
+
 VIEW_LEVELS := tansy_ecc
 ifneq ($(wildcard eco/stage.mk),)
 VIEW_LEVELS += tansy_ecc_eco
+endif
+ifneq ($(wildcard eco/metal/stage.mk),)
+VIEW_LEVELS += tansy_ecc_metal_eco
 endif
 
 .PHONY: views views-selftest
@@ -84,3 +94,4 @@ views-selftest: $(VIEWS)/tansy_ecc/tansy_ecc_SS.lib $(VIEWS)/tansy_ecc/tansy_ecc
 	  > $(VIEWS)/tansy_ecc/logs/selftest.log 2>&1; then \
 	  echo "views_check.tcl passed the SS model given as FF"; exit 1; fi
 	@tail -3 $(VIEWS)/tansy_ecc/logs/selftest.log
+$(eval $(call level_views,tansy_ecc_metal_eco,$(METAL_DB),$(METAL_GDS),$(METAL_NETLIST)))
