@@ -217,7 +217,7 @@ bench:
 	signoff run signoff/tansy_ecc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # What CI runs on every landing
-test: bench flow early check-placed check-reset check-stage
+test: bench flow early check-placed check-reset check-stage check-metal
 
 # The whole sign-off of both levels from a clean checkout: the frozen design to GDS, the change order's
 # ECO on it, our own checks on both, then the sign-off command on both. Every check runs even when an
@@ -265,8 +265,20 @@ check-eco-targets: $(ECO_FINAL)/tansy_ecc_eco.odb
 check-stage:
 	tclsh tests/stage_check.tcl
 
+# Metal-only change order
+# check-metal runs the compare of a metal route on small cases. metal-trial routes a synthetic edit of the
+# change order's final DEF (METAL_START) on M2 to M5 and checks the result against its start.
+.PHONY: check-metal metal-trial
+METAL_START ?= $(ECO_FINAL)/tansy_ecc_eco.def
+
+check-metal:
+	tests/metal_compare.sh
+
+metal-trial:
+	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" tests/metal_route.sh $(METAL_START) build/metal_trial
+
 # Each own check once on a bad input, to show that it can fail
-check-selftest: check-stage
+check-selftest: check-stage check-metal
 	tests/reset_x.sh --self-test
 	tests/scan_shift.sh --self-test $(FLOW_BUILD)/6_final.v
 	tests/targets.sh --self-test
