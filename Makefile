@@ -266,16 +266,19 @@ check-stage:
 	tclsh tests/stage_check.tcl
 
 # Metal-only change order
-# check-metal runs the compare of a metal route on small cases. metal-trial routes a synthetic edit of the
-# change order's final DEF (METAL_START) on M2 to M5 and checks the result against its start.
+# check-metal runs the compare and the GDS XOR of a metal route on small cases. metal-trial routes a
+# synthetic edit of the change order's final DEF (METAL_START) on M2 to M5 and checks the result against its
+# start, the GDS against METAL_START_GDS.
 .PHONY: check-metal metal-trial
 METAL_START ?= $(ECO_FINAL)/tansy_ecc_eco.def
+METAL_START_GDS ?= $(basename $(METAL_START)).gds
 
 check-metal:
 	tests/metal_compare.sh
 
 metal-trial:
-	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" tests/metal_route.sh $(METAL_START) build/metal_trial
+	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" tests/metal_route.sh $(METAL_START) build/metal_trial \
+	  $(METAL_START_GDS)
 
 # Each own check once on a bad input, to show that it can fail
 check-selftest: check-stage check-metal

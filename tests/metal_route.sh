@@ -1,5 +1,5 @@
 #!/bin/bash
-# Metal route of a synthetic edit on a routed DEF: tests/metal_route.sh START_DEF WORK
+# Metal route of a synthetic edit on a routed DEF: tests/metal_route.sh START_DEF WORK [START_GDS]
 # Needs ADDITIONAL_LEFS, GDS_LEFS and GDS_CELLS from the Makefile (make metal-trial).
 set -euo pipefail
 cd "$(dirname "$0")/.."
@@ -74,3 +74,9 @@ if grep -E 'Cannot determine routing layers for via|not found in LEF' "$work/gds
     exit 1
 fi
 echo "GDS: $(du -h "$routed/tansy_ecc_eco.gds" | cut -f1), no via or LEF warnings"
+
+# XOR against the start's GDS
+if [ -n "${3:-}" ]; then
+    klayout -zz -rd start="$(realpath "$3")" -rd result="$routed/tansy_ecc_eco.gds" -r tests/metal_xor.py \
+        | tee "$work/xor.txt"
+fi

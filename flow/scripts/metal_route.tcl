@@ -14,6 +14,7 @@ set top_level 5
 set report_file $::env(REPORT)
 set report_stem [file rootname $report_file]
 set scratch_def [file rootname $::env(OUTPUT_DEF)]_scratch.def
+file mkdir [file dirname $::env(OUTPUT_DEF)] [file dirname $report_file]
 
 # Scratch session from the DEF
 # The session is built from the DEF, because reading the final database here crashed.
