@@ -17,7 +17,7 @@ set scratch_def [file rootname $::env(OUTPUT_DEF)]_scratch.def
 file mkdir [file dirname $::env(OUTPUT_DEF)] [file dirname $report_file]
 
 # Scratch session from the DEF
-# The session is built from the DEF, because reading the final database here crashed.
+# The session reads the DEF, because reading the final database in such a session crashed.
 source [file dirname [info script]]/lefs.tcl
 read_def $::env(INPUT_DEF)
 set block [ord::get_db_block]
@@ -123,7 +123,7 @@ proc upper_shapes {shapes} {
 }
 
 # Old wiring of the touched nets
-# A net with wiring from V5 up can't be rerouted here, because its new wires would leave those layers.
+# A net with wiring from V5 up can't be rerouted here, because its old wires on those layers would go.
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
@@ -204,8 +204,13 @@ global_route -allow_congestion -verbose -congestion_report_file ${report_stem}_c
 step_done "global route"
 
 # Detailed route
+# DETAILED_ROUTE_END_ITERATION, as ORFS names it, can cut the router short to see the stop on markers.
 file delete ${report_stem}_drc.rpt
-detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1
+set iterations {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    set iterations [list -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+}
+detailed_route -output_drc ${report_stem}_drc.rpt -verbose 1 {*}$iterations
 step_done "detailed route"
 
 set markers 0
@@ -311,15 +316,17 @@ dict for {name net} $touched {
 }
 
 # Block vias that the input doesn't define come from the scratch DEF.
-set input_vias [section_entries $input_lines VIAS]
-set scratch_vias [section_entries $scratch_lines VIAS]
 set added_vias {}
 set added_lines {}
-foreach via_name [dict keys $new_vias] {
-    if {[dict exists $input_vias $via_name]} continue
-    lappend added_vias $via_name
-    lassign [dict get $scratch_vias $via_name] first last
-    lappend added_lines {*}[lrange $scratch_lines $first $last]
+if {[dict size $new_vias] > 0} {
+    set input_vias [section_entries $input_lines VIAS]
+    set scratch_vias [section_entries $scratch_lines VIAS]
+    foreach via_name [dict keys $new_vias] {
+        if {[dict exists $input_vias $via_name]} continue
+        lappend added_vias $via_name
+        lassign [dict get $scratch_vias $via_name] first last
+        lappend added_lines {*}[lrange $scratch_lines $first $last]
+    }
 }
 
 set output {}
@@ -376,3 +383,4 @@ if {[llength $failures] > 0} {
     file delete $::env(OUTPUT_DEF)
     error "metal route: [join $failures {; }]"
 }
+file delete $scratch_def
