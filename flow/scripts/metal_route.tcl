@@ -16,8 +16,8 @@ set report_stem [file rootname $report_file]
 set scratch_def [file rootname $::env(OUTPUT_DEF)]_scratch.def
 file mkdir [file dirname $::env(OUTPUT_DEF)] [file dirname $report_file]
 
-# Scratch session from the DEF
-# The session reads the DEF, because reading the final database in such a session crashed.
+# Scratch database from the DEF
+# The scratch database is read from the DEF, because reading the final database for this route crashed.
 source [file dirname [info script]]/lefs.tcl
 read_def $::env(INPUT_DEF)
 set block [ord::get_db_block]
@@ -263,7 +263,7 @@ step_done "checks"
 
 # Splice
 # The output is the input DEF with only the touched nets' wiring replaced. Each entry keeps its own
-# connection lines, which must match the scratch session's, and takes the routing lines from there.
+# connection lines, which must match the scratch database's, and takes the routing lines from there.
 proc entry_parts {lines range} {
     lassign $range first last
     set head {}
@@ -290,7 +290,7 @@ dict for {name net} $touched {
     lassign [entry_parts $input_lines [dict get $input_nets $name]] head
     lassign [entry_parts $scratch_lines [dict get $scratch_nets $name]] scratch_head routing
     if {[regsub -all {\s+} [string trim [join $head]] " "] ne [regsub -all {\s+} [string trim [join $scratch_head]] " "]} {
-        error "connections of $name differ between the input and the scratch session"
+        error "connections of $name differ between the input and the scratch database"
     }
     if {[llength $routing] == 0} {
         lset head end "[lindex $head end] ;"
