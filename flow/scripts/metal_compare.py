@@ -1,9 +1,5 @@
-"""Metal-only change order against its start DEF:
-metal_compare.py START_DEF RESULT_DEF TOUCHED_NETS TECH_LEF
-
-Only the touched nets' entries may differ, and nothing on V5 or above may change. Block vias may be added
-for the new wiring. Exits 1 on any difference and on any line it can't read.
-"""
+# Metal-only change order against its start DEF: metal_compare.py START_DEF RESULT_DEF TOUCHED_NETS TECH_LEF
+# Only the touched nets' entries may differ, block vias may be added, and nothing from V5 up may change.
 import re
 import sys
 from collections import Counter, defaultdict
