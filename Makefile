@@ -227,18 +227,20 @@ bench:
 # What CI runs on every landing
 test: bench flow early check-placed check-reset check-stage check-metal
 
-# The whole sign-off of both levels from a clean checkout: the frozen design to GDS, the change order's
-# ECO on it, our own checks on both, then the sign-off command on both. Every check runs even when an
-# earlier one fails, so that one run gives every verdict, and the target fails if any did.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
+# The whole sign-off of the three levels from a clean checkout: the frozen design to GDS, the change order's
+# ECO on it, the metal-only change order on that, our own checks on each, then the sign-off command on each.
+# Every check runs even when an earlier one fails, so that one run gives every verdict, and the target fails
+# if any did. SIGNOFF_FLAGS=--record renews runs/signoff.csv with the run's figures.
 .PHONY: signoff
-signoff: gds eco-final
+signoff: gds eco-final metal-final metal-synth
 	@status=0; \
-	for check in check-reset check-scan check-targets check-eco-reset check-eco-scan check-eco-targets; do \
+	for check in check-reset check-scan check-targets check-eco-reset check-eco-scan check-eco-targets \
+	  check-metal-reset check-metal-scan check-metal-targets; do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check FAILED"; status=1; }; \
 	done; \
-	signoff run signoff/tansy_ecc.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tansy_ecc || status=1; \
-	signoff run signoff/tansy_ecc_eco.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/tansy_ecc_eco || status=1; \
+	for level in tansy_ecc tansy_ecc_eco tansy_ecc_metal_eco; do \
+	  signoff run signoff/$$level.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out build/signoff/$$level || status=1; \
+	done; \
 	exit $$status
 
 # Own checks of what the sign-off command doesn't judge
@@ -271,6 +273,16 @@ check-eco-scan: $(ECO_FINAL)/tansy_ecc_eco.odb
 check-eco-targets: $(ECO_FINAL)/tansy_ecc_eco.odb
 	tests/targets.sh $(FLOW_BUILD) $<
 	tests/spares.sh $< $(FLOW_BUILD)/reports/scan_chains.tsv
+
+# The same checks on the metal-only change order, whose spares taken keep their places on the chains
+.PHONY: check-metal-scan check-metal-targets
+
+check-metal-scan: $(METAL_FINAL)/tansy_ecc_metal_eco.odb
+	tests/scan_shift.sh $(METAL_FINAL)/tansy_ecc_metal_eco.v $(FLOW_BUILD)/reports/scan_chains.tsv
+
+check-metal-targets: $(METAL_FINAL)/tansy_ecc_metal_eco.odb
+	tests/targets.sh $(FLOW_BUILD) $<
+	tests/spares.sh $< $(FLOW_BUILD)/reports/scan_chains.tsv --taken
 
 # The stop that ends the closure, final and change-order stages on a violation, on bad reports
 check-stage:

@@ -159,8 +159,11 @@ source [file dirname [info script]]/hold_repair.tcl
 unset_case_analysis [get_ports scan_en]
 repair_hold $hold_margin $setup_margin 20
 set_case_analysis 0 [get_ports scan_en]
+# No gate cloning here: a clone hangs on its original's input net, which is then routed again with the
+# other cells locked. In run 24 two clones of a BUFx24 with 67 loads left that net at 337 ps of slew once
+# rerouted, and setup fell from -0.7 to -85.2 ps at SS.
 if {[sta::worst_slack -corner slow -max] < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 }
 step_done "repair"
 set clock_cell_count [check_clock_cells $block $tree_cells closure]
