@@ -47,13 +47,16 @@ step_done "global route"
 # Setup is repaired to 20 ps above the limit, which leaves room for the change order's retire logic, and hold
 # buffers may not take that margin back. Hold runs with scan_en free as in the clock tree stage, in the two
 # passes of hold_repair.tcl.
+# Setup repair itself aims 15 ps higher, because global-route parasitics can read a path kinder than
+# extraction does: in run 24 the route stage left lane 0's skid count to ready flag path at +21.0 ps and
+# extraction read -0.7 ps.
 source [file dirname [info script]]/hold_repair.tcl
 set setup_margin 20
 source [file dirname [info script]]/clock_cells.tcl
 set tree_cells [clock_cells $block]
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin [expr {$setup_margin + 15}] -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 repair_hold 10 $setup_margin 20
 set_case_analysis 0 [get_ports scan_en]
