@@ -200,6 +200,7 @@ clean-flow:
 
 # Change order sources, bench and ECO stage
 include eco/eco.mk
+include eco/metal/source.mk
 include eco/stage.mk
 
 # Hand-off views

@@ -1,6 +1,7 @@
 #!/bin/bash
 # Four-state reset simulation of the RTL in Icarus, or with --self-test of a broken clock gate that must fail
-# DESIGN names another design list (the change order's eco/design.json).
+# DESIGN names another design list (the change order's eco/design.json), and ID_VERSION the ID register's
+# version byte that it reads back.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -33,8 +34,8 @@ if [ "${1:-}" = "--self-test" ]; then
     rtl=${rtl/rtl\/tansy_clock_gate.v/$build/tansy_clock_gate.v}
 fi
 
-iverilog -g2005 -s reset_x_tb -o $build/reset_x.vvp tests/reset_x_tb.v $rtl models/fakeregfile_128x64.v \
-    $build/fakeram7_256x34.v $build/icg.v 2> $build/compile.log \
+iverilog -g2005 -s reset_x_tb -Preset_x_tb.ID_VERSION=${ID_VERSION:-1} -o $build/reset_x.vvp tests/reset_x_tb.v $rtl \
+    models/fakeregfile_128x64.v $build/fakeram7_256x34.v $build/icg.v 2> $build/compile.log \
     || { cat $build/compile.log; echo "RESET X CHECK FAIL: compile"; exit 1; }
 vvp -n $build/reset_x.vvp > $build/reset_x.log || true
 grep -v '^warning: ce_in' $build/reset_x.log | head -40

@@ -3,6 +3,9 @@
 
 module reset_x_tb;
 
+  // version byte of the ID register, 8'h02 with the first-error log
+  parameter [7:0] ID_VERSION = 8'h01;
+
   reg clk_core = 1'b0;
   reg clk_csr = 1'b0;
   reg rst_core_n = 1'b0;
@@ -155,9 +158,11 @@ module reset_x_tb;
     $display("resets released at %0.3f ns", $realtime);
     repeat (10) @(posedge clk_csr);
 
-    read_register(12'h000, {16'h7A5E, 8'h01, dut.RETRY_DEPTH[7:0]});
+    read_register(12'h000, {16'h7A5E, ID_VERSION, dut.RETRY_DEPTH[7:0]});
     read_register(12'h008, 32'd1);
     read_register(12'h100, 32'd0);
+    read_register(12'h120, 32'd0);
+    read_register(12'h220, 32'd0);
     repeat (5) @(posedge clk_csr);
 
     if (unknowns == 0 && failures == 0) begin
