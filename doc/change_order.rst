@@ -291,3 +291,238 @@ The reference model keeps the flag with its buffer word and forms class 3 at
 retire in the same way. Its checks add the reread classes, a cancelled retry
 and an overflow beside a corrected reread. The Murphi models leave out
 corrected sectors and are unchanged.
+
+Second change order: first-error log
+====================================
+
+The second change order makes each lane's log keep the first error instead
+of the last one, and lets software re-arm it without clearing the counters.
+It comes after the first change order and is made on that change order's
+routed database as a metal-only ECO, by rewiring spare cells, under the
+sign-off configuration ``tansy_ecc_metal_eco``. Its sources are the first
+change order's patched copies with ``eco/metal/*.patch`` applied on top
+(``make metal-source``). Everything that the first change order states holds
+at this level too, class 3 included, except the statements listed under
+Statements replaced.
+
+Log events
+----------
+
+A log event is, as before, a merge that is corrected, poisoned or sent to
+retry. Clean merges, strays and dropped rereads are never log events. While
+LOG_STATUS bit 31 is 0, every log event writes LOG_STATUS and LOG_SYNDROME
+exactly as in the frozen design. Once bit 31 is set the log is held, and only
+one kind of event may still replace it: a first attempt of class 2 (sent to
+retry, or poisoned by an overflow) over a logged class 1, so that an
+uncorrectable read is never hidden behind a corrected one. Every first
+attempt that finds the log held sets LOG_STATUS bit 24, overrun, whether it
+replaces the log or not. A reread that finds the log held changes neither the
+log nor bit 24, because its own first attempt was already a log event. A
+reread that finds bit 31 at 0, after a re-arm or a CLEAR, writes the log as
+before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 34 16 24
+
+   * - bit 31
+     - logged class
+     - event
+     - log
+     - bit 24
+   * - 0
+     -
+     - any log event
+     - written
+     - unchanged (0)
+   * - 1
+     - 1
+     - first attempt, class 1
+     - kept
+     - set
+   * - 1
+     - 1
+     - first attempt, class 2
+     - written
+     - set
+   * - 1
+     - 2
+     - first attempt, class 1 or 2
+     - kept
+     - set
+   * - 1
+     - 1 or 2
+     - reread, any class
+     - kept
+     - unchanged
+
+The other LOG_STATUS fields are as in *tansy-ecc interface*, section Lane
+registers, and describe the logged merge. Bit 25 still reads 0.
+
+As an example, take an empty log. The first attempt of slot 1 with word 0
+uncorrectable and severity 0 is sent to retry and logs LOG_STATUS =
+``0xA0100001``. Its reread comes back corrected and leaves the north pins as
+class 3, but the log still reads ``0xA0100001``, with bit 30 and bit 24
+clear. A corrected first attempt of slot 2 after that leaves the log alone
+and sets bit 24, so LOG_STATUS reads ``0xA1100001``. Had slot 2's first
+attempt come before slot 1's, the log would have held slot 2 with class 1,
+slot 1's first attempt would have replaced it, and the log would read
+``0xA1100001`` all the same.
+
+Re-arming the log
+-----------------
+
+A write of any value to a lane's LOG_STATUS (``0x120`` for lane 0, ``0x220``
+for lane 1) clears that lane's LOG_STATUS, LOG_SYNDROME and bit 24, and leaves
+its counters alone. It goes through the crossing like a CLEAR and is
+acknowledged at the same edge as any other core write. Its pulse lies in one
+core cycle between E0 and the acknowledge, and it wins over a log event in
+that cycle in the same way as CLEAR. The event is dropped and every later one
+is logged. CLEAR and the core reset clear bit 24 with the rest of the log.
+Writes to the other lane registers are still ignored.
+
+Software reads LOG_STATUS and LOG_SYNDROME and then writes LOG_STATUS to take
+the next first error. Note that a log event between the read and the write is
+lost with the log, as it would be with a CLEAR.
+
+ID register
+-----------
+
+The version byte of the ID register goes from ``0x01`` to ``0x02``, so ID
+reads ``0x7A5E0210`` at ``RETRY_DEPTH`` = 16. Software takes version
+``0x02`` to mean a first-error log with bit 24 and the re-arm. Because this
+level is built on the first change order, version ``0x02`` also means that
+class 3 can occur. Nothing else changes at the pins or in the register map.
+
+Statements replaced
+-------------------
+
+At this level this section replaces the following statements.
+
+* *tansy-ecc interface*, section Register map: the ID row (``0x7A5E0110``,
+  ``{16'h7A5E, 8'h01, RETRY_DEPTH[7:0]}``), and "writes to read-only
+  registers are ignored", which no longer holds for LOG_STATUS.
+* Its section Registers: "writes to the read-only lane registers included,
+  which the core side ignores" and "A CLEAR acts in the core domain between
+  E0 and the acknowledge", which now hold for a LOG_STATUS write as well.
+* Its section Lane registers: register 8 holding the "last merge that was not
+  class 0", "The log is written at every merge that is corrected, poisoned or
+  sent to retry, and it reads 0 after reset and CLEAR", and the LOG_STATUS
+  row "25:24, 0".
+* Its section CLEAR against a counter increment, which now covers a
+  LOG_STATUS write against a log event too.
+* *tansy-ecc specification*, opening paragraph: "reads per-lane counters and
+  a last-error log".
+* Its section Retry table depth: "At depth 16 the ID register reads
+  ``0x7A5E0110``".
+* Its section Register port and crossing, step 3: "any CLEAR is issued as a
+  one-cycle pulse", to which the LOG_STATUS write's pulse is added.
+* Its section Test and clock gating: "Every register group with a load
+  enable sits behind ``tansy_clock_gate``". The overrun flag is a plain flop
+  (see Implementation).
+* Section Counters and log of the first change order above: "The log is
+  written at the reread's merge as before", its example ``0xD0010005``, which
+  now holds only when the log was re-armed or cleared between the first
+  attempt and the reread, and "The register map and the ID register
+  (``0x7A5E0110``) do not change".
+
+Implementation
+--------------
+
+The logic is local to each lane's counters and to the bridge's write decode,
+and it reuses the existing log write enable, the logged class bits, bit 31,
+the reread flag, the CLEAR pulse and the bridge's write strobe. No pipeline
+stage is added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - module
+     - change
+   * - ``tansy_csr``
+     - ID version byte ``0x02``
+   * - ``tansy_csr_bridge``
+     - new output ``lane_write``, the served write strobe
+       (``capture``, ``request_synced``, ``command_write``) ANDed with each
+       lane's address select
+   * - ``tansy_ecc``, ``tansy_lane``
+     - carry ``lane_write`` to each lane's counters as ``register_write``
+   * - ``tansy_lane_counters``
+     - ``log_rearm`` from ``register_write`` and the read decode of index 8,
+       the log gate's enable ``log_take | clear | log_rearm`` in place of
+       ``log_write | clear``, the re-arm in the log's reset term, the overrun
+       flag, and bit 24 of the LOG_STATUS read
+
+Per lane this is about a dozen gates and one flop. The overrun flag sits on
+the ungated ``clk_core`` with its load enable in its D logic, not behind
+``tansy_clock_gate``, so that it maps onto a spare scan flop with a plain D.
+It is cleared by the core reset, CLEAR and the re-arm, and set by a log event
+that is a first attempt while bit 31 is set. Bit 24 of the log register is
+still written as 0, and the read mux takes the overrun flag in its place.
+
+The level's sign-off configuration keeps the first change order's outline,
+pins, ports, cells and their places (``base_layers``) and clock tree, and
+holds every wire and via from V5 up. Its goal allows no standard cell to be
+added, removed, moved or resized.
+
+Spare cells taken
+-----------------
+
+The mapping of the new logic onto spare cells is generated by the ECO stage,
+and its table is entered here when that stage has run.
+
+Verification
+------------
+
+The testbench, the reference model and the design list are patched copies of
+the first change order's. The bench checks every log read against a model of
+the table above. Its run ``+test=first_error`` takes the place of
+``+test=snoop +seed=3``, because a bench has twelve runs at most, and covers
+these cases on both lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - case
+     - expected
+   * - corrected first attempts into an empty log
+     - the first logged, bit 24 set by the second
+   * - a retried slot whose reread is clean, corrected or poisoned, into an
+       empty log and into logs holding class 1 and class 2
+     - the first attempt logged or kept by the table, the reread changes
+       nothing
+   * - the same rereads after a re-arm between first attempt and reread
+     - nothing for a clean reread, ``0xD00100ss`` and ``0xE04000ss``
+       otherwise
+   * - an overflow over a logged class 1, with the retry table full
+     - the overflow logged with bit 24
+   * - a core reset with the log held and bit 24 set, then slots 1 and 2
+       of the example
+     - 0 after the reset, then ``0xA0100001`` and ``0xA1100001``
+   * - writes to lane registers 0, 7, 9, 24 and 63, to the other lane's
+       LOG_STATUS and a CLEAR of the other lane
+     - the log unchanged
+   * - a LOG_STATUS write and a CLEAR each landing inside a run of
+       corrected first attempts that merge in every cycle
+     - the event in the pulse's cycle dropped and the next one logged. For
+       the CLEAR the corrected counter agrees with the same cut
+   * - LOG_STATUS writes under mixed traffic
+     - the log of one cut in the write's window, and exact counters
+   * - ID
+     - ``0x7A5E0210``
+
+Every run ends with the count of log events that met each row of the table,
+and ``+test=first_error`` fails if a row was not met on either lane. The
+change order's typed check of a corrected reread (``+test=reread``) now
+expects its first attempt's log (``0xAC0000ss`` for severity 3), and then
+``0xD00100ss`` for a reread into a re-armed log. The typed syndromes of
+``+test=errors`` are read from a re-armed log, and the write to lane 1's
+LOG_STATUS in ``+test=registers`` re-arms it.
+
+The reference model keeps the first error in the same way, and its checks
+add the example values, class 2 and an overflow over a logged class 1, and a
+reread into a re-armed log. The four-state reset check (``make
+check-metal-reset``) reads ID version ``0x02`` and both LOG_STATUS registers
+after reset.

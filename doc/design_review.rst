@@ -10,8 +10,10 @@ synchronizer followed by two plain flops, the duplicate rule with dropped
 sectors, and strays on cancelled entries whose request has not been
 accepted. Rows G1 to G3 come from a review of the one change after the RTL
 freeze, the clock gates of the completion buffer's rows, and rows E1 to E5
-from a review of the change order (*tansy-ecc change order*). Every fix is part of the specification, and each row names the run
-that covers it.
+from a review of the change order (*tansy-ecc change order*). Rows from M1
+on come from a review of the second change order, the first-error log
+(*tansy-ecc change order*, section Second change order). Every fix is part
+of the specification, and each row names the run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +261,25 @@ that covers it.
      - The change order states them, and ``make signoff`` runs them on the
        patched RTL and the ECO database.
      - ``make signoff``
+   * - M1
+     - A retried sector's reread met the log that its own first attempt had
+       set and was taken as a second error, so one uncorrectable read set
+       the overrun bit.
+     - minor
+     - A reread that finds bit 31 set changes neither the log nor bit 24. A
+       reread that finds the log re-armed writes it as before.
+     - ``+test=first_error`` (clean, corrected and poisoned rereads into
+       held and re-armed logs, bit 24 read back)
+   * - M2
+     - Only CLEAR re-armed the log, and it zeroed the lane's counters with
+       it.
+     - minor
+     - A write of any value to LOG_STATUS re-arms the log and bit 24 alone.
+       It is taken like CLEAR and wins over a log event in its cycle.
+     - ``+test=first_error`` (re-arm under traffic with exact counters, and
+       in a log event's cycle), ``+test=registers``
+   * - M3
+     - Software could not tell a first-error log from a last-error one.
+     - gap in the specification
+     - The ID version byte is ``0x02`` (``0x7A5E0210``).
+     - every run's ID read, ``make check-metal-reset``
