@@ -496,12 +496,16 @@ these cases on both lanes.
    * - the same rereads after a re-arm between first attempt and reread
      - nothing for a clean reread, ``0xD00100ss`` and ``0xE04000ss``
        otherwise
+   * - a corrected or poisoned reread that finds a corrected first attempt
+       of another slot in the log, after a re-arm while it waited
+     - the log kept, bit 24 clear
    * - an overflow over a logged class 1, with the retry table full
      - the overflow logged with bit 24
    * - a core reset with the log held and bit 24 set, then slots 1 and 2
        of the example
      - 0 after the reset, then ``0xA0100001`` and ``0xA1100001``
-   * - writes to lane registers 0, 7, 9, 24 and 63, to the other lane's
+   * - writes to lane registers 0, 7, 9, 10, 12, 24, 40 and 63 (the
+       neighbours of index 8 in each address bit), to the other lane's
        LOG_STATUS and a CLEAR of the other lane
      - the log unchanged
    * - a LOG_STATUS write and a CLEAR each landing inside a run of

@@ -17,7 +17,7 @@
  
    // figures
    bit measure = 1'b0;
-@@ -612,9 +615,76 @@
+@@ -612,9 +615,80 @@
      ring_late[(core_cycle + late) % RING][lane][index]++;
    endfunction
  
@@ -32,9 +32,11 @@
 +  localparam int ROW_CORRECTED_OVERFLOW = 4;
 +  localparam int ROW_POISONED_FIRST = 5;
 +  localparam int ROW_POISONED_RETRY = 6;
-+  localparam int ROW_HELD_CORRECTED = 7;
-+  localparam int ROW_HELD_POISONED = 8;
-+  localparam int LOG_ROWS = 9;
++  localparam int ROW_CORRECTED_REREAD_CORRECTED = 7;
++  localparam int ROW_CORRECTED_REREAD_POISONED = 8;
++  localparam int ROW_POISONED_REREAD_CORRECTED = 9;
++  localparam int ROW_POISONED_REREAD_POISONED = 10;
++  localparam int LOG_ROWS = 11;
 +  int seen_log_rows [LANES][LOG_ROWS];
 +
 +  // log events traced while a LOG_STATUS write or a CLEAR may land among them
@@ -67,8 +69,10 @@
 +    int row;
 +    if (!log_status[lane][31])
 +      row = reread ? ROW_EMPTY_REREAD : ROW_EMPTY_FIRST;
++    else if (reread && log_status[lane][29:28] == 2'd1)
++      row = class_code == 2'd1 ? ROW_CORRECTED_REREAD_CORRECTED : ROW_CORRECTED_REREAD_POISONED;
 +    else if (reread)
-+      row = class_code == 2'd1 ? ROW_HELD_CORRECTED : ROW_HELD_POISONED;
++      row = class_code == 2'd1 ? ROW_POISONED_REREAD_CORRECTED : ROW_POISONED_REREAD_POISONED;
 +    else if (log_status[lane][29:28] == 2'd1)
 +      row = class_code == 2'd1 ? ROW_CORRECTED_FIRST : (overflow ? ROW_CORRECTED_OVERFLOW : ROW_CORRECTED_RETRY);
 +    else
@@ -97,7 +101,7 @@
    endfunction
  
    function automatic void release_busy(int lane, int delay);
-@@ -1135,7 +1205,7 @@
+@@ -1135,7 +1209,7 @@
      result = merge_decode[lane][index];
      severity = merge_severity[lane][index];
      if (needs_retry(result, severity) && !merge_reread[lane][index]) begin
@@ -106,7 +110,7 @@
        if (entry_count[lane] < retry_depth) begin
          entry_count[lane]++;
          entry_decided[lane][s] = 1;
-@@ -1920,7 +1990,7 @@
+@@ -1920,7 +1994,7 @@
          op_write[index] = 0;
          op_address[index] = REGISTER_ID;
          op_kind[index] = CHECK_EXACT;
@@ -115,7 +119,7 @@
          op_done[index] = 0;
          op_aborted[index] = 0;
          op_core_down[index] = 0;
-@@ -2123,6 +2193,55 @@
+@@ -2123,6 +2197,55 @@
          clear_lane_counters(lane);
    endtask
  
@@ -171,7 +175,7 @@
    task automatic start_traffic(int clean, int corrected);
      for (int lane = 0; lane < LANES; lane++) begin
        mix_clean[lane] = clean;
-@@ -2139,8 +2258,8 @@
+@@ -2139,8 +2262,8 @@
        @(posedge clk_csr);
      wait_core(2);
      csr_read(REGISTER_ID, CHECK_NONE, 0, value);
@@ -182,7 +186,7 @@
      retry_depth = int'(value[7:0]);
      if (retry_depth < 4 || retry_depth > 16) begin
        fail($sformatf("ID gives a retry depth of %0d, outside 4 to 16", retry_depth));
-@@ -2231,6 +2350,7 @@
+@@ -2231,6 +2354,7 @@
      logic [255:0] sector = {64'hFFFFFFFFFFFFFFFF, 64'h0, 64'hDEADBEEFCAFEF00D, 64'h0123456789ABCDEF};
      for (int i = 0; i < 3; i++) begin
        for (int lane = 0; lane < LANES; lane++) begin
@@ -190,7 +194,7 @@
          plan = base_plan();
          plan.first_flip = flips[i];
          memory_image[memory_key(lane, plan.address)] = sector;
-@@ -3029,7 +3149,7 @@
+@@ -3029,7 +3153,7 @@
          op_address[CSR_OPS] = a == 0 ? REGISTER_ID : (a == 1 ? REGISTER_SCRATCH : lane_register(1, COUNT_CLEAN));
          op_wdata[CSR_OPS] = 0;
          op_kind[CSR_OPS] = CHECK_EXACT;
@@ -199,7 +203,7 @@
          op_done[CSR_OPS] = 0;
          op_aborted[CSR_OPS] = 0;
          base = csr_cycle + 2;
-@@ -3043,7 +3163,7 @@
+@@ -3043,7 +3167,7 @@
      if (seen_ack_before_reset - acked < 6)
        fail($sformatf("csr_ack was high in the cycle before the register reset only %0d times, the case needs 6",
                       seen_ack_before_reset - acked));
@@ -208,7 +212,7 @@
    endtask
  
    task automatic test_reset_csr();
-@@ -3075,7 +3195,7 @@
+@@ -3075,7 +3199,7 @@
      csr_poke = 0;
      csr_idle();
      csr_check(REGISTER_SCRATCH, 0);
@@ -217,7 +221,7 @@
      csr_read(REGISTER_STATUS, CHECK_STATUS, 0, value);
      csr_poll = 1;
      wait_core(1000);
-@@ -3114,7 +3234,7 @@
+@@ -3114,7 +3238,7 @@
      logic [31:0] value;
      logic [11:0] unmapped [8] = '{12'h010, 12'h014, 12'h0FC, 12'h300, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
      cycle_limit = 40000;
@@ -226,7 +230,7 @@
      csr_read(REGISTER_STATUS, CHECK_STATUS, 0, value);
      if (value != 32'h1)
        fail($sformatf("STATUS reads %08h after reset, expected 00000001", value));
-@@ -3134,7 +3254,7 @@
+@@ -3134,7 +3258,7 @@
      csr_store(REGISTER_STATUS, 32'hFFFFFFFE);
      csr_store(12'h010, 32'hFFFFFFFF);
      csr_store(12'h804, 32'hFFFFFFFF);
@@ -235,7 +239,7 @@
      csr_check(REGISTER_STATUS, 32'h1);
      csr_check(12'h010, 0);
      csr_check(REGISTER_SCRATCH, 32'h13579BDF);
-@@ -3154,7 +3274,7 @@
+@@ -3154,7 +3278,7 @@
      check_registers();
  
      csr_store(lane_register(0, COUNT_CLEAN), 32'hFFFFFFFF);
@@ -244,7 +248,7 @@
      for (int lane = 0; lane < LANES; lane++)
        for (int i = 0; i < 64; i++) begin
          logic [31:0] expected = 0;
-@@ -3188,7 +3308,7 @@
+@@ -3188,7 +3312,7 @@
      // With test_mode high the resets follow their pins, which are high, so the port must work as usual.
      test_mode = 1'b1;
      wait_core(8);
@@ -253,7 +257,7 @@
      csr_store(REGISTER_SCRATCH, 32'h0DDBA115);
      csr_check(REGISTER_SCRATCH, 32'h0DDBA115);
      csr_check(REGISTER_STATUS, 32'h1);
-@@ -3311,8 +3431,8 @@
+@@ -3311,8 +3435,8 @@
    endtask
  
    // Rereads of every kind after a failed first attempt, with a first attempt corrected at once behind each.
@@ -264,7 +268,7 @@
    task automatic reread_classes();
      plan_t plan;
      logic [7:0] patterns [12] = '{8'h00, 8'h00, 8'h00, 8'h01, 8'h20, 8'h04, 8'h80, 8'h03, 8'h0C, 8'h30, 8'h00, 8'h40};
-@@ -3342,13 +3462,29 @@
+@@ -3342,13 +3466,29 @@
      if (seen_reread_corrected - earlier != 2 * 6)
        fail($sformatf("%0d directed rereads left as class 3, the case has 12", seen_reread_corrected - earlier));
  
@@ -295,7 +299,7 @@
      drain();
      for (int lane = 0; lane < LANES; lane++)
        csr_check(lane_register(lane, 8), {16'hD001, 8'h00, 8'(alloc_seq[lane] - 1)});
-@@ -3433,6 +3569,288 @@
+@@ -3433,6 +3573,311 @@
                       seen_reread_corrected_held, seen_reread_corrected_stalled));
    endtask
  
@@ -391,6 +395,28 @@
 +    end
 +  endtask
 +
++  // A reread that finds a corrected first attempt of another slot in the log, taken after a re-arm while
++  // the reread waited
++  task automatic reread_over_corrected();
++    plan_t plan;
++    for (int reread = LOG_CORRECTED; reread <= LOG_POISONED; reread++) begin
++      rearm_both();
++      for (int lane = 0; lane < LANES; lane++) begin
++        plan = log_plan(lane, LOG_POISONED, reread);
++        plan.accept_delay = 16'd400;
++        push_plan(lane, plan);
++      end
++      wait_plans();
++      wait_core(30);
++      rearm_both();
++      push_both(LOG_CORRECTED);
++      drain();
++      for (int lane = 0; lane < LANES; lane++)
++        csr_check(lane_register(lane, 8), {lane == 0 ? 16'h9002 : 16'h9400, 8'h00, 8'(alloc_seq[lane] - 1)});
++      check_registers();
++    end
++  endtask
++
 +  // With the retry table full and its requests held, the log is re-armed, takes a corrected first attempt,
 +  // and then an overflow replaces it.
 +  task automatic overflow_over_corrected();
@@ -475,7 +501,7 @@
 +  // Writes to the other lane registers, to the other lane's LOG_STATUS and to CLEAR of the other lane leave a
 +  // log alone, and CLEAR empties it with its counters.
 +  task automatic other_writes();
-+    int indices [5] = '{0, 7, 9, 24, 63};
++    int indices [8] = '{0, 7, 9, 10, 12, 24, 40, 63};
 +    for (int lane = 0; lane < LANES; lane++)
 +      foreach (indices[i])
 +        csr_store(lane_register(lane, indices[i]), 32'hFFFFFFFF);
@@ -565,6 +591,7 @@
 +    cycle_limit = 30000;
 +    csr_check(REGISTER_ID, 32'h7A5E0210);
 +    first_error_rows();
++    reread_over_corrected();
 +    overflow_over_corrected();
 +    reset_and_example();
 +    other_writes();
@@ -584,7 +611,7 @@
    // Director
    int test_hash = 0;
  
-@@ -3460,6 +3878,7 @@
+@@ -3460,6 +3905,7 @@
        "registers": test_registers();
        "strays": test_strays();
        "reread": test_reread();
@@ -592,7 +619,7 @@
        default: fail($sformatf("unknown +test=%s", test_name));
      endcase
      poll_off();
-@@ -3481,6 +3900,14 @@
+@@ -3481,6 +3927,14 @@
               seen_waiting_at_fall, seen_ended_at_third);
      $display("note: corrected rereads sent as class 3 %0d, %0d right behind a stall, offered with ready low in %0d cycles",
               seen_reread_corrected, seen_reread_corrected_stalled, seen_reread_corrected_held);
