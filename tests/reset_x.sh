@@ -29,9 +29,10 @@ rtl=$(python3 -c 'import json; print(" ".join(json.load(open("'$design'"))["file
 if [ "${1:-}" = "--self-test" ]; then
     # Bad input: a copy of the wrapper whose gate opens on its load enable alone, so gated flops never see
     # the synchronous reset. The check must then find X on the control outputs.
-    sed 's/assign open_gate = enable | reset;/assign open_gate = enable;/' rtl/tansy_clock_gate.v > $build/tansy_clock_gate.v
-    cmp -s rtl/tansy_clock_gate.v $build/tansy_clock_gate.v && { echo "SELF-TEST FAIL: the gate's enable was not found"; exit 1; }
-    rtl=${rtl/rtl\/tansy_clock_gate.v/$build/tansy_clock_gate.v}
+    gate=$(printf '%s\n' $rtl | grep '/tansy_clock_gate\.v$')
+    sed 's/assign open_gate = enable | reset;/assign open_gate = enable;/' $gate > $build/tansy_clock_gate.v
+    cmp -s $gate $build/tansy_clock_gate.v && { echo "SELF-TEST FAIL: the gate's enable was not found"; exit 1; }
+    rtl=${rtl/$gate/$build/tansy_clock_gate.v}
 fi
 
 iverilog -g2005 -s reset_x_tb -Preset_x_tb.ID_VERSION=${ID_VERSION:-1} -o $build/reset_x.vvp tests/reset_x_tb.v $rtl \
