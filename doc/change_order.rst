@@ -523,7 +523,8 @@ change order's typed check of a corrected reread (``+test=reread``) now
 expects its first attempt's log (``0xAC0000ss`` for severity 3), and then
 ``0xD00100ss`` for a reread into a re-armed log. The typed syndromes of
 ``+test=errors`` are read from a re-armed log, and the write to lane 1's
-LOG_STATUS in ``+test=registers`` re-arms it.
+LOG_STATUS in ``+test=registers`` re-arms it. That run also reads ID,
+SCRATCH and STATUS with each higher address bit set, which must read 0.
 
 The reference model keeps the first error in the same way, and its checks
 add the example values, class 2 and an overflow over a logged class 1, and a

@@ -221,7 +221,7 @@
      csr_read(REGISTER_STATUS, CHECK_STATUS, 0, value);
      csr_poll = 1;
      wait_core(1000);
-@@ -3114,7 +3238,7 @@
+@@ -3114,13 +3238,17 @@
      logic [31:0] value;
      logic [11:0] unmapped [8] = '{12'h010, 12'h014, 12'h0FC, 12'h300, 12'h400, 12'h7FC, 12'h800, 12'hFFC};
      cycle_limit = 40000;
@@ -230,7 +230,17 @@
      csr_read(REGISTER_STATUS, CHECK_STATUS, 0, value);
      if (value != 32'h1)
        fail($sformatf("STATUS reads %08h after reset, expected 00000001", value));
-@@ -3134,7 +3258,7 @@
+     csr_check(REGISTER_CLEAR, 0);
+     foreach (unmapped[i])
+       csr_check(unmapped[i], 0);
++    for (int position = 4; position < 12; position++)
++      for (int word = 0; word < 3; word++)
++        if (!core_register(12'(4 * word + (1 << position))))
++          csr_check(12'(4 * word + (1 << position)), 0);
+     csr_store(REGISTER_SCRATCH, 32'hFFFFFFFF);
+     csr_check(REGISTER_SCRATCH, 32'hFFFFFFFF);
+     csr_store(REGISTER_SCRATCH, 32'hA5A5A5A5);
+@@ -3134,7 +3262,7 @@
      csr_store(REGISTER_STATUS, 32'hFFFFFFFE);
      csr_store(12'h010, 32'hFFFFFFFF);
      csr_store(12'h804, 32'hFFFFFFFF);
@@ -239,7 +249,7 @@
      csr_check(REGISTER_STATUS, 32'h1);
      csr_check(12'h010, 0);
      csr_check(REGISTER_SCRATCH, 32'h13579BDF);
-@@ -3154,7 +3278,7 @@
+@@ -3154,7 +3282,7 @@
      check_registers();
  
      csr_store(lane_register(0, COUNT_CLEAN), 32'hFFFFFFFF);
@@ -248,7 +258,7 @@
      for (int lane = 0; lane < LANES; lane++)
        for (int i = 0; i < 64; i++) begin
          logic [31:0] expected = 0;
-@@ -3188,7 +3312,7 @@
+@@ -3188,7 +3316,7 @@
      // With test_mode high the resets follow their pins, which are high, so the port must work as usual.
      test_mode = 1'b1;
      wait_core(8);
@@ -257,7 +267,7 @@
      csr_store(REGISTER_SCRATCH, 32'h0DDBA115);
      csr_check(REGISTER_SCRATCH, 32'h0DDBA115);
      csr_check(REGISTER_STATUS, 32'h1);
-@@ -3311,8 +3435,8 @@
+@@ -3311,8 +3439,8 @@
    endtask
  
    // Rereads of every kind after a failed first attempt, with a first attempt corrected at once behind each.
@@ -268,7 +278,7 @@
    task automatic reread_classes();
      plan_t plan;
      logic [7:0] patterns [12] = '{8'h00, 8'h00, 8'h00, 8'h01, 8'h20, 8'h04, 8'h80, 8'h03, 8'h0C, 8'h30, 8'h00, 8'h40};
-@@ -3342,13 +3466,29 @@
+@@ -3342,13 +3470,29 @@
      if (seen_reread_corrected - earlier != 2 * 6)
        fail($sformatf("%0d directed rereads left as class 3, the case has 12", seen_reread_corrected - earlier));
  
@@ -299,7 +309,7 @@
      drain();
      for (int lane = 0; lane < LANES; lane++)
        csr_check(lane_register(lane, 8), {16'hD001, 8'h00, 8'(alloc_seq[lane] - 1)});
-@@ -3433,6 +3573,311 @@
+@@ -3433,6 +3577,311 @@
                       seen_reread_corrected_held, seen_reread_corrected_stalled));
    endtask
  
@@ -611,7 +621,7 @@
    // Director
    int test_hash = 0;
  
-@@ -3460,6 +3905,7 @@
+@@ -3460,6 +3909,7 @@
        "registers": test_registers();
        "strays": test_strays();
        "reread": test_reread();
@@ -619,7 +629,7 @@
        default: fail($sformatf("unknown +test=%s", test_name));
      endcase
      poll_off();
-@@ -3481,6 +3927,14 @@
+@@ -3481,6 +3931,14 @@
               seen_waiting_at_fall, seen_ended_at_third);
      $display("note: corrected rereads sent as class 3 %0d, %0d right behind a stall, offered with ready low in %0d cycles",
               seen_reread_corrected, seen_reread_corrected_stalled, seen_reread_corrected_held);
