@@ -1,6 +1,5 @@
 # tansy_ecc metal-only change: spare cells rewired by the mapping table on the change order's database
 
-source [file dirname [info script]]/libraries.tcl
 read_db $::env(INPUT_DB)
 set block [ord::get_db_block]
 set reports $::env(METAL_REPORTS)
