@@ -226,7 +226,7 @@ bench:
 	signoff run signoff/tansy_ecc.toml --only lock,design,bench,coverage,mutants --out build/signoff-bench
 
 # What CI runs on every landing
-test: bench flow early check-placed check-reset check-stage check-metal
+test: bench flow early check-placed check-reset check-stage check-metal check-docs
 
 # The whole sign-off of the three levels from a clean checkout: the frozen design to GDS, the change order's
 # ECO on it, the metal-only change order on that, our own checks on each, then the sign-off command on each.
@@ -303,6 +303,17 @@ check-metal:
 metal-trial:
 	GDS_LEFS="$(GDS_LEFS)" GDS_CELLS="$(GDS_CELLS)" tests/metal_route.sh $(METAL_START) build/metal_trial \
 	  $(METAL_START_GDS)
+
+# The change order document's table of spare cells, generated from the mapping table
+doc/change_order_spares.rst: eco/metal/spares.tsv flow/scripts/spare_table.py
+	python3 flow/scripts/spare_table.py $< $@
+
+.PHONY: check-docs
+check-docs:
+	@mkdir -p build/checks
+	python3 flow/scripts/spare_table.py eco/metal/spares.tsv build/checks/change_order_spares.rst
+	@cmp -s build/checks/change_order_spares.rst doc/change_order_spares.rst || \
+	  { echo "doc/change_order_spares.rst is stale: run make doc/change_order_spares.rst"; exit 1; }
 
 # Each own check once on a bad input, to show that it can fail
 check-selftest: check-stage check-metal

@@ -265,7 +265,7 @@ of the specification, and each row names the run that covers it.
      - A retried sector's reread met the log that its own first attempt had
        set and was taken as a second error, so one uncorrectable read set
        the overrun bit.
-     - minor
+     - serious
      - A reread that finds bit 31 set changes neither the log nor bit 24. A
        reread that finds the log re-armed writes it as before.
      - ``+test=first_error`` (clean, corrected and poisoned rereads into
@@ -273,7 +273,7 @@ of the specification, and each row names the run that covers it.
    * - M2
      - Only CLEAR re-armed the log, and it zeroed the lane's counters with
        it.
-     - minor
+     - serious
      - A write of any value to LOG_STATUS re-arms the log and bit 24 alone.
        It is taken like CLEAR and wins over a log event in its cycle.
      - ``+test=first_error`` (re-arm under traffic with exact counters, and
@@ -283,3 +283,26 @@ of the specification, and each row names the run that covers it.
      - gap in the specification
      - The ID version byte is ``0x02`` (``0x7A5E0210``).
      - every run's ID read, ``make check-metal-reset``
+   * - M4
+     - The change order's detailed route of the whole database moves
+       neighbouring wires and clock trunks and reroutes untouched nets, so a
+       metal-only change could not hold the upper layers. Lane 1's west
+       signals cross lane 0 on M6 and M7.
+     - minor
+     - Only the touched nets are routed, on M2 to M5, in a session built
+       from the DEF with every other net held as special wiring, and the new
+       wiring is spliced into the DEF. A touched net with wiring from V5 up
+       stops the stage. V5 and up stand in the metal-only level's
+       ``[frozen]`` layers.
+     - ``frozen`` check of ``tansy_ecc_metal_eco``, ``flow/scripts/metal_compare.py``
+       in ``make metal-final``, ``make check-metal``
+   * - M5
+     - Spare insertion changes the frozen design's placement, scan and tree
+       stages, which the statement of work keeps as they are where a change
+       is made as an ECO.
+     - minor
+     - No change. Release 1.2 is a new base for every layer, and each ECO
+       within it leaves the base's RTL and scripts alone. Release 1.1.1
+       stays buildable at its own commit, which the README's releases table
+       names.
+     - the README's releases table
