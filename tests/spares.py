@@ -134,6 +134,21 @@ def driver(net):
     return None
 
 
+# A free flop's QN reaches only the next flop's SI, through the chain's hold buffers where shift needed them.
+def scan_only(net, depth=0):
+    for load in net.getITerms():
+        if not load.isInputSignal():
+            continue
+        if load.getMTerm().getName() == "SI":
+            continue
+        inst = load.getInst()
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+        if depth > 20 or not re.match(r"(BUF|HB)", inst.getMaster().getName()) or not outputs \
+                or not scan_only(outputs[0], depth + 1):
+            return False
+    return not net.getBTerms()
+
+
 untied = []
 untouchable = []
 taken = []
@@ -147,7 +162,7 @@ for group, cells in sorted(groups.items()):
                 [bterm for net in outputs for bterm in net.getBTerms()]
         used = cell not in ("flop", "tie_low", "tie_high") and loads
         if cell == "flop":
-            used = any(load.getMTerm().getName() != "SI" for load in loads if hasattr(load, "getMTerm"))
+            used = not all(scan_only(net) for net in outputs)
         if used:
             taken.append(inst.getName())
             continue

@@ -37,17 +37,30 @@ if {![llength $rows]} {
 }
 
 # Spares taken must be free
-# A spare gate is free while its output drives nothing, and a spare flop while its QN drives only the next
-# flop's SI.
+# A spare gate is free while its output drives nothing, and a spare flop while its QN reaches only the next
+# flop's SI, through the chain's hold buffers where shift needed them.
+proc scan_only {net} {
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+        set inst [$load getInst]
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output eq "" || [$output getNet] eq "NULL" ||
+            ![scan_only [$output getNet]]} {
+            return 0
+        }
+    }
+    return [expr {[llength [$net getBTerms]] == 0}]
+}
+
 proc spare_free {inst} {
+    set flop [string match *_flop [$inst getName]]
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-        foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI"} {
+        if {$flop} {
+            if {![scan_only [$iterm getNet]]} {
                 return 0
             }
-        }
-        if {[llength [[$iterm getNet] getBTerms]]} {
+        } elseif {[llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]]} {
             return 0
         }
     }

@@ -18,11 +18,24 @@ def centre(inst):
     return ((box.xMin() + box.xMax()) / 2 / dbu, (box.yMin() + box.yMax()) / 2 / dbu)
 
 
+# A flop's QN may reach the next flop's SI through the chain's hold buffers.
+def scan_only(net, depth=0):
+    for load in net.getITerms():
+        if not load.isInputSignal() or load.getMTerm().getName() == "SI":
+            continue
+        inst = load.getInst()
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+        if depth > 20 or not re.match(r"(BUF|HB)", inst.getMaster().getName()) or not outputs \
+                or not scan_only(outputs[0], depth + 1):
+            return False
+    return not net.getBTerms()
+
+
 def free(cell, inst):
     outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
     loads = [load for net in outputs for load in net.getITerms() if load.isInputSignal()]
     if cell == "flop":
-        return all(load.getMTerm().getName() == "SI" for load in loads)
+        return all(scan_only(net) for net in outputs)
     return not loads and not any(net.getBTerms() for net in outputs)
 
 
