@@ -106,7 +106,7 @@ spare_013_or2/B	metal_lane1_held
 spare_013_or2/Y	metal_lane1_skip	with !d3_valid on A1: !log_take
 _61260_/A2	metal_lane1_skip	log gate enable: log_take | clear | log_rearm | reset
 
-# Lane 1 overrun
+# Lane 1 overrun, on the flop of the group below, whose chain link stays on M4
 spare_013_nor2_0/A	_00726_	!lane1.d3_valid
 spare_013_nor2_0/B	_22648_	!(bad | fixed)
 spare_013_nor2_0/Y	metal_lane1_log_write	log_write
@@ -116,11 +116,11 @@ spare_013_nor2_1/Y	metal_lane1_first_held	!reread & last_status[31]
 spare_013_nand2_0/A	metal_lane1_log_write	
 spare_013_nand2_0/B	metal_lane1_first_held	
 spare_013_nand2_0/Y	metal_lane1_overrun_set_n	!(log_write & !reread & last_status[31])
-spare_013_aoi21/A1	scan_spare_013_flop_QN	!lane1.counters.overrun
+spare_013_aoi21/A1	scan_spare_005_flop_QN	!lane1.counters.overrun
 spare_013_aoi21/A2	metal_lane1_overrun_set_n	
 spare_013_aoi21/B	_22650_	reset | clear | log_rearm
 spare_013_aoi21/Y	metal_lane1_overrun_next	
-spare_013_flop/D	metal_lane1_overrun_next	lane1.counters.overrun
+spare_005_flop/D	metal_lane1_overrun_next	lane1.counters.overrun
 
 # LOG_STATUS bit 24 in the read mux of both lanes (active low, as the mux is)
 spare_011_buffer/A	scan_spare_011_flop_QN	!lane0.counters.overrun
@@ -132,7 +132,7 @@ spare_015_and2/A	_13461_	!lane0 read_data[24] of the counters and LOG_SYNDROME
 spare_015_and2/B	metal_lane0_overrun_read_n	
 spare_015_and2/Y	metal_lane0_read_24_n	!lane0_read_data[24]
 _38598_/A2	metal_lane0_read_24_n	holding[24]
-spare_013_buffer/A	scan_spare_013_flop_QN	!lane1.counters.overrun
+spare_013_buffer/A	scan_spare_005_flop_QN	!lane1.counters.overrun
 spare_013_buffer/Y	metal_lane1_overrun_n	!lane1.counters.overrun, driven east to the read mux
 spare_006_or2/A	metal_status_index_n	!(read_index == 8)
 spare_006_or2/B	metal_lane1_overrun_n	!lane1.counters.overrun
