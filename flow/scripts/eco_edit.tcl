@@ -345,8 +345,10 @@ dict for {name pins} [net_signatures $block] {
     }
 }
 set held_nets {}
+# Nets and cells that are dont_touch already (the spare cells and their ties) stay so afterwards.
 foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $electrical_nets} continue
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getName] in $electrical_nets ||
+        [$net isDoNotTouch]} continue
     $net setDoNotTouch 1
     lappend held_nets $net
 }
@@ -362,7 +364,8 @@ foreach name $electrical_nets {
 }
 set held_cells {}
 foreach inst [$block getInsts] {
-    if {[dict exists $start_masters [$inst getName]] && ![dict exists $reached [$inst getName]]} {
+    if {[dict exists $start_masters [$inst getName]] && ![dict exists $reached [$inst getName]] &&
+        ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
     }
