@@ -11,6 +11,8 @@ colours = {
     "tap": 0x707070,
     "lane0": 0x30a0e0,
     "lane1": 0xf08030,
+    "spare": 0x000000,
+    "spare_taken": 0xe0008a,
 }
 
 layout = pya.Layout()

@@ -42,6 +42,36 @@ for _ in range(12):
     if not changed:
         break
 
+# Spare groups
+# Each group is drawn as its cells' box grown by a micron, and each spare cell that drives logic (a change
+# took it) as its own box grown by a micron and a half, so that both show at the README's size.
+# A free flop's QN reaches only the next flop's SI, through the chain's buffers where there are any.
+def scan_only(net, depth=0):
+    for load in net.getITerms():
+        if not load.isInputSignal() or load.getMTerm().getName() == "SI":
+            continue
+        inst = load.getInst()
+        outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+        if depth > 20 or not re.match(r"(BUF|HB)", inst.getMaster().getName()) or not outputs \
+                or not scan_only(outputs[0], depth + 1):
+            return False
+    return True
+
+
+def drives_logic(inst):
+    outputs = [iterm.getNet() for iterm in inst.getITerms() if iterm.isOutputSignal() and iterm.getNet()]
+    if inst.getName().endswith("_flop"):
+        return not all(scan_only(net) for net in outputs)
+    return any(load.isInputSignal() for net in outputs for load in net.getITerms())
+
+
+spare_groups = {}
+for inst in block.getInsts():
+    match = re.match(r"(spare_[0-9]{3})_", inst.getName())
+    if match:
+        spare_groups.setdefault(match.group(1), []).append(inst)
+grow = block.getDbUnitsPerMicron()
+
 # Macro outlines are drawn 0.3 um inside their boxes, so that abutting macros of a mirrored pair show apart.
 inset = int(0.3 * block.getDbUnitsPerMicron())
 with open(boxes_file, "w") as boxes:
@@ -57,6 +87,15 @@ with open(boxes_file, "w") as boxes:
             kind = lanes[inst.getName()] or "cell"
             corners = (box.xMin(), box.yMin(), box.xMax(), box.yMax())
         boxes.write(f"{kind} {' '.join(map(str, corners))}\n")
+    for members in spare_groups.values():
+        boxes_of = [inst.getBBox() for inst in members]
+        boxes.write(f"spare {min(b.xMin() for b in boxes_of) - grow} {min(b.yMin() for b in boxes_of) - grow} "
+                    f"{max(b.xMax() for b in boxes_of) + grow} {max(b.yMax() for b in boxes_of) + grow}\n")
+        for inst in members:
+            if not inst.getName().endswith(("tie_low", "tie_high")) and drives_logic(inst):
+                box = inst.getBBox()
+                boxes.write(f"spare_taken {box.xMin() - 3 * grow // 2} {box.yMin() - 3 * grow // 2} "
+                            f"{box.xMax() + 3 * grow // 2} {box.yMax() + 3 * grow // 2}\n")
     for blockage in block.getBlockages():
         box = blockage.getBBox()
         boxes.write(f"keepout {box.xMin()} {box.yMin()} {box.xMax()} {box.yMax()}\n")
