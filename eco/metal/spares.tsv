@@ -87,14 +87,15 @@ spare_011_aoi21/B	_19798_	reset | clear | log_rearm
 spare_011_aoi21/Y	metal_lane0_overrun_next	
 spare_011_flop/D	metal_lane0_overrun_next	lane0.counters.overrun
 
-# Lane 1 log enable (the reread arrives inverted here)
+# Lane 1 log enable (the reread arrives inverted here). The class pair's NAND2 sits by the class decode,
+# which is shared with lane 1's address store, so that its gate input adds no long wire to that path.
 spare_013_inv_0/A	net3902	!log_status[30]
 spare_013_inv_0/Y	metal_lane1_reread	log_status[30] (reread)
 spare_013_inv_1/A	_01609_	!lane1.counters.last_status[28]
 spare_013_inv_1/Y	metal_lane1_logged_class0	last_status[28]
-spare_013_nand2_1/A	lane1.completion_buffer.bank\[0\].col\[4\].macro.write_data\[5\]	log_status[29] (merge class bit 1)
-spare_013_nand2_1/B	metal_lane1_logged_class0	last_status[28]
-spare_013_nand2_1/Y	metal_lane1_class_pair_n	!(log_status[29] & last_status[28])
+spare_015_nand2_1/A	lane1.completion_buffer.bank\[0\].col\[4\].macro.write_data\[5\]	log_status[29] (merge class bit 1)
+spare_015_nand2_1/B	metal_lane1_logged_class0	last_status[28]
+spare_015_nand2_1/Y	metal_lane1_class_pair_n	!(log_status[29] & last_status[28])
 spare_005_nor2_0/A	metal_lane1_reread	
 spare_005_nor2_0/B	metal_lane1_class_pair_n	
 spare_005_nor2_0/Y	metal_lane1_replace	!reread & log_status[29] & last_status[28]
