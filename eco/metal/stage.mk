@@ -31,7 +31,7 @@ endef
 .PHONY: metal-synth metal-final metal-compare
 
 metal-synth: $(METAL_BUILD)/synth/tansy_ecc.v
-metal-final: $(METAL_FINAL)/tansy_ecc_metal_eco.gds $(METAL_REPORTS)/metal_compare.txt
+metal-final: $(METAL_FINAL)/tansy_ecc_metal_eco.gds $(METAL_REPORTS)/metal_compare.txt $(METAL_REPORTS)/metal_xor.txt
 
 # Synthesis of the patched RTL (ORFS, the frozen design's settings)
 $(METAL_STAMPS)/synth.sha: $(METAL_SOURCE_DONE) FORCE
@@ -81,3 +81,10 @@ $(METAL_FINAL)/tansy_ecc_metal_eco.gds: $(METAL_FINAL)/tansy_ecc_metal_eco.odb
 	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(METAL_FINAL)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py)
 	@if grep -E 'Cannot determine routing layers for via|not found in LEF' $(METAL_LOGS)/metal_gds.log; then rm $@; exit 1; fi
+
+# The GDS against the change order's: only M1 to M5 and V1 to V4 may differ
+$(METAL_REPORTS)/metal_xor.txt: $(METAL_FINAL)/tansy_ecc_metal_eco.gds tests/metal_xor.py
+	klayout -zz -rd start=$(ECO_FINAL)/tansy_ecc_eco.gds -rd result=$< -r tests/metal_xor.py > $@.new
+	@grep -q '^metal xor: PASS' $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+	@tail -1 $@
