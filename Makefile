@@ -153,17 +153,12 @@ $(FINAL)/tansy_ecc.gds: $(FINAL)/tansy_ecc.odb
 	@if grep -E 'Cannot determine routing layers for via|not found in LEF' $(LOGS)/6_gds.log; then rm $@; exit 1; fi
 	klayout -zz -rd gds=$@ -rd picture=$(FLOW_REPORTS)/6_final.png -rd width=1000 -r flow/scripts/layout_picture.py
 
-# Layout pictures for the README: macros, keep-out, the cells of each lane and the spare groups, on the frozen
-# design's final database and on the metal-only change order's, where the spare cells it took are marked
-.PHONY: picture picture-metal
+# Layout picture for the README: macros, keep-out, the cells of each lane and the spare groups on the final
+# database (picture-metal, in eco/metal/stage.mk, draws the metal-only change order's)
+.PHONY: picture
 picture: $(FINAL)/tansy_ecc.odb
 	$(OPENROAD) -python flow/scripts/picture_boxes.py $< $(FLOW_REPORTS)/layout_boxes.txt
 	klayout -zz -rd boxes=$(FLOW_REPORTS)/layout_boxes.txt -rd picture=$(FLOW_REPORTS)/layout.png -rd width=900 \
-	  -r flow/scripts/picture.py
-
-picture-metal: $(METAL_FINAL)/tansy_ecc_metal_eco.odb
-	$(OPENROAD) -python flow/scripts/picture_boxes.py $< $(METAL_REPORTS)/layout_boxes.txt
-	klayout -zz -rd boxes=$(METAL_REPORTS)/layout_boxes.txt -rd picture=$(METAL_REPORTS)/layout.png -rd width=900 \
 	  -r flow/scripts/picture.py
 
 # Clock network of the final database: hold buffers by the path they serve, the macros' clock pins against

@@ -28,7 +28,7 @@ define metal_timed
 	  echo "$(1) $$(( $$(date +%s) - start )) s" > $(METAL_REPORTS)/$(1).time; cat $(METAL_REPORTS)/$(1).time
 endef
 
-.PHONY: metal-synth metal-final metal-compare
+.PHONY: metal-synth metal-final picture-metal
 
 metal-synth: $(METAL_BUILD)/synth/tansy_ecc.v
 metal-final: $(METAL_FINAL)/tansy_ecc_metal_eco.gds $(METAL_REPORTS)/metal_compare.txt $(METAL_REPORTS)/metal_xor.txt
@@ -88,3 +88,9 @@ $(METAL_REPORTS)/metal_xor.txt: $(METAL_FINAL)/tansy_ecc_metal_eco.gds tests/met
 	@grep -q '^metal xor: PASS' $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 	@tail -1 $@
+
+# Layout picture with the spare cells that the change took marked
+picture-metal: $(METAL_FINAL)/tansy_ecc_metal_eco.odb
+	$(OPENROAD) -python flow/scripts/picture_boxes.py $< $(METAL_REPORTS)/layout_boxes.txt
+	klayout -zz -rd boxes=$(METAL_REPORTS)/layout_boxes.txt -rd picture=$(METAL_REPORTS)/layout.png -rd width=900 \
+	  -r flow/scripts/picture.py
