@@ -87,14 +87,28 @@ report_checks -path_delay min -scenes fast -group_path_count 20 -fields {slew ca
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/metal_final_electrical.txt
 
 # Paths through the spare cells taken, worst first at each corner
+# A flop counts as free while its QN reaches only the next SI, through the chain's buffers where there are any.
+proc scan_only {net} {
+    foreach load [$net getITerms] {
+        if {![$load isInputSignal] || [[$load getMTerm] getName] eq "SI"} continue
+        set inst [$load getInst]
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || $output eq "" || [$output getNet] eq "NULL" ||
+            ![scan_only [$output getNet]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set taken {}
 foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *tie_* [$inst getName]]} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" &&
-                [llength [lmap load [[$iterm getNet] getITerms] {expr {[$load isInputSignal] && [[$load getMTerm] getName] ne "SI" ? 1 : [continue]}}]]} {
-                lappend taken [$inst getName]
-            }
+    if {![string match spare_* [$inst getName]] || [string match *tie_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        if {[string match *_flop [$inst getName]] ? ![scan_only [$iterm getNet]] :
+            [llength [[$iterm getNet] getITerms]] > 1} {
+            lappend taken [$inst getName]
         }
     }
 }
