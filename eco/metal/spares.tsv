@@ -144,7 +144,7 @@ spare_006_and2/Y	metal_lane1_read_24_n
 _38597_/A2	metal_lane1_read_24_n	holding[24]
 
 # ID version byte 0x01 to 0x02: bit 8 loses the ID read term and bit 9 gains it
-spare_017_tie_high/H	metal_csr_one	1
+spare_017_inv_0/Y	metal_csr_one	1, from the group's tie-low through its inverter
 _48947_/B1	metal_csr_one	csr_rdata[8]: ID term off
 spare_027_nor2_0/A	_20355_	
 spare_027_nor2_0/B	_20359_	
