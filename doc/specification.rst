@@ -1133,8 +1133,8 @@ check-placed``) reads back.
      - 2
    * - spare cells and area
      - 1,248 cells, 133.1 um\ :sup:`2`
-   * - share of the standard-cell area at placement
-     - 1.96%
+   * - share of the standard-cell area, at placement and final (run 24b)
+     - 1.96% and 1.78%
    * - furthest logic cell from a group
      - 14.25 um
 

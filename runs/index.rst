@@ -315,3 +315,24 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,407
+   * - `24_spare_cells_and_metal_eco <24_spare_cells_and_metal_eco.rst>`_
+     - ``1963305``, spare cells in the base
+     - frozen design and change order 1 to final; change order 1's stage
+       stopped at -7.7 ps
+     - 40,063
+     - +0.3 (closure; change order 1 -7.7)
+     - 0
+     - +7.6 at FF (closure)
+     - 0
+     - 0
+     - 7,531
+   * - `24_spare_cells_and_metal_eco <24_spare_cells_and_metal_eco.rst>`_ b
+     - ``d92e72d``, spare cells and the first-error log
+     - three levels, whole sign-off in a worktree: SIGNOFF PASS on each
+     - 40,063
+     - +34.3 (sign-off; change order 1 +33.1, change order 2 +21.5)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0
+     - 7,533

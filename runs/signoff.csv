@@ -34,3 +34,21 @@ tansy_ecc_eco,synth_cells,39688
 tansy_ecc_eco,throughput_gbps,68
 tansy_ecc_eco,timed_endpoints,41260
 tansy_ecc_eco,wire_length_um,407267
+tansy_ecc_metal_eco,bench_cycles,18659
+tansy_ecc_metal_eco,bench_latency_cycles,7
+tansy_ecc_metal_eco,bench_sectors_per_cycle,2
+tansy_ecc_metal_eco,cell_area_um2,7535.82
+tansy_ecc_metal_eco,core_area_um2,25472.4
+tansy_ecc_metal_eco,die_area_um2,26958.4
+tansy_ecc_metal_eco,excepted_endpoints,4828
+tansy_ecc_metal_eco,exceptions,19
+tansy_ecc_metal_eco,hold_slack_ns,0.007002
+tansy_ecc_metal_eco,max_delays_ns,14.941
+tansy_ecc_metal_eco,metal_cells_changed,0
+tansy_ecc_metal_eco,period_ns,0.941
+tansy_ecc_metal_eco,power_mw,123.922
+tansy_ecc_metal_eco,setup_slack_ns,0.021479
+tansy_ecc_metal_eco,synth_cells,39761
+tansy_ecc_metal_eco,throughput_gbps,68
+tansy_ecc_metal_eco,timed_endpoints,41420
+tansy_ecc_metal_eco,wire_length_um,412681
