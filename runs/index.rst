@@ -327,7 +327,7 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 7,531
    * - `24_spare_cells_and_metal_eco <24_spare_cells_and_metal_eco.rst>`_ b
-     - ``d92e72d``, spare cells and the first-error log
+     - ``8d56116``, spare cells and the first-error log
      - three levels, whole sign-off in a worktree: SIGNOFF PASS on each
      - 40,063
      - +34.3 (sign-off; change order 1 +33.1, change order 2 +21.5)
