@@ -301,4 +301,5 @@ Not run: release 1.2's two clean builds, their stage tables and
 ``--release`` on each level. Run 24b took the tree-stage database of run 24
 from main's build folder rather than building from an empty one, and a
 second build that misdirected its own checks into main's build folder
-reran route and closure there; those results were discarded.
+reran route and closure there; those results were discarded. Release 1.2's
+two clean builds are run 25; their final databases equal run 24b's.

@@ -336,3 +336,14 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,533
+   * - `25_release_1_2 <25_release_1_2.rst>`_ a, b
+     - ``47f9370``, release 1.2
+     - three levels, whole sign-off in two fresh clones: SIGNOFF PASS on
+       every level in both (record written in 25a)
+     - 40,063
+     - +34.3 (sign-off; change order 1 +33.1, change order 2 +21.5)
+     - 0
+     - +7.0 at FF (sign-off)
+     - 0
+     - 0
+     - 7,533
