@@ -59,6 +59,16 @@ The first sign-off of 25b checked the first two levels against release
 1.1.1's record rows and the metal-only level against run 24b's, which were
 the rows in the commit.
 
+``make views-tansy_ecc_metal_eco NUM_CORES=8`` in 25b's clone then built
+the metal-only level's hand-off views (GDS, netlist, LEF, SPEF and Liberty
+for SS, TT and FF, one corner to a session, and SDC for both modes), and
+their Liberty check passed::
+
+    west   clk_core clk-to-out    704.4    498.2    382.6
+    north  clk_core clk-to-out    581.2    419.7    329.4
+    east   clk_csr  clk-to-out    349.3    247.7    190.1
+    PASS: SS, TT and FF models read, with setup, hold and clock-to-output arcs at every port group
+
 Stage by stage
 ==============
 
@@ -156,3 +166,33 @@ since the databases are the same.
      -
      - 8 of 8, 6 of 6, 4 of 4
      - 16 of 16, 6 of 6, 4 of 4
+
+25c: the routed correlation taken again, as a study
+===================================================
+
+Not part of the release. In a worktree of ``47f9370`` that took 25a's
+placement database, ``flow/scripts/clock_correlation.tcl`` measured the
+correlation again on 25a's final database and SPEF, and the flow was run
+from the tree stage (``make final NUM_CORES=8``).
+
+- The tree stage hung five of the sixteen macro branches on other taps
+  than in 25a, all five onto taps that 25a had not measured (planned with
+  the median guess). Lane 1's bank 1 write branch moved to a tap 146 um
+  away and was planned 29 ps off its lead already at the tree stage.
+- Setup after the route stage's repair: +35.4 ps (25a +33.4). The closure
+  stage then stopped on its own check at -2.2 ps of setup at SS (12 cells
+  changed), so no final database was made.
+- Macro clock pins on the closure stage's stopped database and its
+  extracted SPEF (``flow/scripts/macro_clock_pins.tcl``): 13 of 42 pins
+  more than 15 ps from their planned lead at SS, worst -31.4 ps (lane 1
+  bank 1 column 0 write), and 3 at FF, worst -18.4 ps, against 15 and 3
+  (worst -38.0 and -25.6 ps) in the release. The same fifteen pins stay
+  furthest off, each 4 to 10 ps nearer.
+
+As in run 22d, a correlation measured on one build moves the taps that
+the tree stage picks in the next, and the pins whose branches move land on
+unmeasured taps. The correlation is not landed: it would change the base
+for a few picoseconds and stopped the closure stage. Taps that route as
+estimated (a fixed layer or a non-default rule on the tap nets), or a tree
+stage that keeps each branch's tap once measured, are the untried next
+steps.

@@ -347,3 +347,14 @@ standard-cell area after placement, taps, ties and buffers included.
      - 0
      - 0
      - 7,533
+   * - `25_release_1_2 <25_release_1_2.rst>`_ c
+     - ``47f9370`` with the correlation of 25a's final database (not landed)
+     - closure, stopped on its own check; macro clock pins 13 and 3 of 42
+       over 15 ps
+     - 40,063
+     - -2.2 (closure)
+     - -2.2
+     - +8.1 at FF (closure)
+     - 0
+     - 0
+     - not read
