@@ -198,11 +198,13 @@ Clock latency
 The port budgets count from the mean arrival of each clock at the block's
 registers, so the chip must take the block's insertion delay into account when
 it balances its clock tree. The table gives the released build's figures
-(run 26a, the frozen design's final database, with extracted parasitics),
-and both change orders keep its clock tree. The times count from the clock
-edge at the input of the ``BUFx2_ASAP7_75t_R`` that the constraints put on
-each clock pin, so they include that driver. Port registers are those that
-a functional port reaches through logic, or that reach one.
+in the ``func`` mode (run 26a, the frozen design's final database, with
+extracted parasitics), and both change orders keep its clock tree. Sign-off's
+port check reads the same mean and the same furthest register at every
+corner. The times count from the clock edge at the input of the
+``BUFx2_ASAP7_75t_R`` that the constraints put on each clock pin, so they
+include that driver. Port registers are those that a functional port reaches
+through logic, or that reach one.
 
 .. list-table::
    :header-rows: 1

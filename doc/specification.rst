@@ -1219,7 +1219,8 @@ past five minutes.
      - a third slot (so overflow is checked only in ``messages.m``), the
        address queue (read as if every write had landed, which the bypass
        gives), R5, R6 and the skid entries (a DONE head retires in the next
-       cycle), counters and log, corrected sectors
+       cycle), counters and log, corrected sectors, a first sector in its
+       allocation cycle
 
 A pipeline run with three slots took 560 s without the liveness pass
 (14.1 million states), past the five-minute limit, so the model was cut to two
@@ -1253,9 +1254,11 @@ Writing the models settled these rules, which the RTL follows:
   reread is on its way is caught by the compare of SENT entries, and the
   slot leaves poisoned.
 * A write on the west pins in the same cycle as the allocation of its address
-  is ordered before that read. A write in the cycle in which a sector is on
-  the south pins is ordered after it, and a reread's data are those sampled at
-  the south pins.
+  is ordered before that read, unless the read's first sector is on the south
+  pins in that same cycle, which the models leave out. Then the write is
+  ordered after the sector. A write in the cycle in which a sector is on the
+  south pins is ordered after it, and a reread's data are those sampled at the
+  south pins.
 * An entry is in LOAD for exactly one cycle and in REQUEST for at least one.
   The retry output register loads when it is empty or is accepted in the same
   cycle, from the lowest-index entry in REQUEST, so for a first attempt

@@ -180,9 +180,9 @@ a level is named. Sign-off figures.
    * - hold, func, SS / TT / FF
      - +25.5 / +15.2 / +7.0 ps
      - +29.1 / +16.5 / +7.3 ps
-   * - port registers from the clock mean, SS
+   * - port registers from the clock mean, SS, worse of func and shift
      - 23.6 ps
-     - 24.9 ps
+     - 24.9 ps (shift), with func at 23.6 ps
    * - clock pin slew at TT
      - 48.2 ps
      - 48.1 ps
